@@ -1,0 +1,43 @@
+{
+  "top": "egress_scheduler",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/descriptor_ram.sv",
+    "rtl/ingress_queue.sv",
+    "rtl/credit_tracker.sv",
+    "rtl/service_tags.sv",
+    "rtl/matcher.sv",
+    "rtl/dispatch.sv",
+    "rtl/credit_return.sv",
+    "rtl/register_port.sv",
+    "rtl/egress_scheduler.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "egress_scheduler_tb",
+    "files": ["tb/egress_scheduler_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/reference.py",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/egress_scheduler.func.sdc"]},
+  "goal": {"figure": "bench_egress_line_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": [
+    "Weighted max-min fair scheduling in input-queued crossbars, sections 3 and 4",
+    "Distributed weighted fair scheduling in CICQ switches, section 4"
+  ]}
+}

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding below gives the failing case, its severity, the fix taken into the
+specification, and the test or run that covers it. A run name such as
+``test=workload`` is a run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - One grant-accept round per match. With equal weights, ingress 0
+       backlogged to egresses 0 and 1 and ingress 1 to egress 1, egress 1
+       grants ingress 0 at every match, ingress 0 always takes egress 0, and
+       ingress 1 starves. With one hot ingress, one grant is made per match.
+     - serious
+     - An egress whose grant was declined masks that ingress in the next
+       match, and ties rotate. A second round was left out (about 12,000
+       cells and a comparator level in both cycles). The line-rate claim is
+       limited to traffic that admits a full matching, and the matched
+       fraction under uniform random and hot-ingress traffic is measured.
+     - ``test=matching`` (three-flow case, hot ingress, uniform random)
+   * - DR2
+     - Summaries refilled through registered crossings pop a single flow at
+       P, P+2, P+6, P+8, which is 73% of line rate.
+     - serious
+     - The pop drives the SRAM read address directly, and the SRAM data loads
+       the next summary and the ``gnt_`` register in the following cycle,
+       with a bypass into head.
+     - ``test=workload`` (``egress_line_rate_pct``), pipeline model
+   * - DR3
+     - A posted write popped in the cycle a read of the same pair is taken.
+       The read counts the write as ahead of it and waits for a grant that
+       never comes.
+     - serious
+     - Each non-posted descriptor records how many posted/completion
+       descriptors of its pair are ahead of it, counting pops in flight.
+     - ``test=ordering``, pipeline model
+   * - DR4
+     - A non-posted queue for a credit-starved egress fills, the next read
+       waits in the input register, and every write of that ingress stops.
+     - serious
+     - ``ing_full`` per queue, registered and exact, so the link layer offers
+       only descriptors whose queue has room.
+     - ``test=ordering`` (starved non-posted egress beside full-rate posted
+       traffic)
+   * - DR5
+     - With 10-bit tags and 128-byte TLPs, weights 5 to 15 give the same
+       increment, so weights 15 and 5 share 50/50.
+     - serious
+     - Each pair carries the remainder of cost over weight, so shares are
+       exact at any width.
+     - ``test=fairness``
+   * - DR6
+     - A pair credit-stalled while the virtual time moves 600 units reads 424
+       units ahead on release and keeps its old tag.
+     - serious
+     - Idle and credit-stalled pairs follow the virtual time, other pairs are
+       held within an eighth of the tag range behind it, and tags are set on a
+       weight write and an egress enable.
+     - ``test=credit_stall``
+   * - DR7
+     - A queue that can never be granted (weight 0, disabled egress, read-out
+       limit 0) holds the input register and stops every egress of that
+       ingress.
+     - serious
+     - Weights are stored minus one, descriptors for a disabled egress are
+       dropped with a credit return, disabling flushes, and the read-out
+       limit is stored minus one.
+     - ``test=link_down``
+   * - DR8
+     - Re-enabling an egress reloads its initial credits while TLPs are in
+       flight. A core reset in mid-traffic leaves read-outs and credits of
+       purged descriptors unaccounted.
+     - serious
+     - Enable and disable are link up and down. Credits are written only while
+       disabled, ``ufc_`` and ``rdo_`` are ignored while disabled, a core
+       reset is switch-level, and a stray read-out is ignored and counted.
+     - ``test=link_down``, ``test=resets``, message model
+   * - DR9
+     - A register-domain reset after the core has written makes the access
+       look abandoned, and a core reset during a handshake can repeat it.
+     - serious
+     - The core acts on a request toggle whose state is reset only with the
+       register domain, so an access is performed at most once and a core
+       reset neither repeats nor loses it.
+     - ``test=resets``
+   * - DR10
+     - A 32-bit read-out limit and returns that wait for the ``crd_`` arbiter
+       let more than 8 TLPs be outstanding.
+     - serious
+     - The limit is three bits (1 to 8) and a TLP is outstanding until its
+       credit return is sent. A waiting drop return holds ``ing_ready`` low.
+     - ``test=readout``
+   * - DR11
+     - Dispatch of slot 0 while slot 2 of the same word is written relies on
+       undefined SRAM behaviour, and the kit's model has the wrong ports.
+     - serious
+     - A word is never read and written in one cycle, a colliding write waits
+       in a write buffer that also serves refills, and the project's SRAM
+       model returns unknown data on a collision.
+     - ``test=workload``, ``test=ordering``, pipeline model
+   * - DR12
+     - A registered ``ing_ready`` is still high at the edge after ``rst_n``
+       falls, so a descriptor is taken and lost.
+     - serious
+     - The asynchronously asserted reset forces ``ing_ready`` and ``reg_ack``
+       low, with a written timing exception.
+     - ``test=resets``
+   * - DR13
+     - The trunk report as first defined could never be clean, because every
+       clock cell pin is on M1.
+     - serious
+     - A trunk segment is routed wire between via stacks. Via stacks to pins
+       within a cell's footprint are listed apart and allowed.
+     - trunk report (open: needs the clock tree)
+   * - DR14
+     - The unit table added to 62,800 cells, not 55,000, and the die side
+       came out near 177 um.
+     - serious
+     - Credit limits go straight into the counters, the table was recounted,
+       and ``TAG_WIDTH`` is set at the first synthesis.
+     - first synthesis record in runs/
+   * - DR15
+     - A 10% derate on the SRAM's typical view is too small at end of life,
+       since the kit's slow-to-typical ratio is 1.30 to 1.40.
+     - serious
+     - The long-life set-up derates the SRAM by the kit's slow-to-typical flop
+       ratio times OCV and aging, and by the fast-to-typical ratio at the fast
+       corner.
+     - long-life set-up report, SRAM paths in the placed timing report
+   * - DR16
+     - ``ICGx1`` reaches 60 ps at about 4.8 fF at the slow corner, about 7
+       flops.
+     - minor
+     - Clock gates map to ``ICGx4`` or larger under a fanout limit, and the
+       don't-use entries for clock-gate and scan cells are lifted.
+     - clock transition after the clock tree (open)
+   * - DR17
+     - With three SRAMs side by side the middle one's pin edge faces a
+       neighbour's back.
+     - minor
+     - Each pin edge faces a gap of at least 5 um.
+     - floorplan check, congestion at global route
+   * - DR18
+     - The crossing rule contradicted the latency table, and UpdateFC timing
+       was unstated.
+     - minor
+     - The latency table lists every register, the two SRAM paths are named
+       single-cycle paths, and UpdateFC is registered at the notch and at the
+       tracker.
+     - ``test=latency``, placed timing report
+   * - DR19
+     - Class 3 names no credit pool, an excess UpdateFC is undefined, and an
+       update for an infinite class is undefined.
+     - minor
+     - Class 3 is dropped and counted with no return, counters saturate and
+       count the excess, and an infinite counter ignores updates.
+     - ``test=errors``

@@ -1,0 +1,341 @@
+Egress scheduler specification
+==============================
+
+The egress scheduler ``egress_scheduler`` matches the twelve x8 ingress ports
+of a PCIe Gen6 switch to its twelve egress ports. Each ingress port pushes TLP
+descriptors into 24 virtual queues held in its own SRAM. Every two cycles the
+matcher builds one match of up to twelve grants, and dispatch sends each
+winner to the crossbar. When the crossbar reports a TLP read out, its credits
+go back to the ingress link layer. The block is one flat level on ASAP7 at
+900 MHz, signed off at the slow corner (SS, 0.63 V, 100 C) with end-of-life
+margins.
+
+Arbitration follows the weighted max-min fair scheduling of *Weighted max-min
+fair scheduling in input-queued crossbars* (sections 3 and 4), with the
+credit-stall tag update of *Distributed weighted fair scheduling in CICQ
+switches* (section 4). Everything seen at the ports and registers is
+specified in the interface page (``doc/interface.rst``). This page gives the
+structure, the sizes and the margins behind it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period, ``func``
+     - Period, ``shift``
+     - Contents
+   * - core
+     - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - all scheduling logic and the SRAMs
+   * - register
+     - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - register port handshake, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - mission mode
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 100 MHz on both clocks
+
+Uncertainty is 33 ps for setup and 8 ps for hold on every clock in both modes.
+On-chip variation is 5% early and late on cells and nets. At the slow corner a
+4% aging derate is applied on top of OCV to late cell delays, so the late cell
+derate there is 1.05 x 1.04 = 1.092. The SRAM has a typical view only. Its arcs
+are derated at the slow corner by the kit's slow-to-typical flop delay ratio
+times OCV and aging, and at the fast corner by the kit's fast-to-typical ratio.
+Figures that rest on the SRAM's view are estimates.
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Every other flop is reset synchronously, because ASAP7 has no
+scan flop with an asynchronous reset. The synchronizer flops (``DFFASRHQNx1``)
+stay out of the scan chains, and ``test_mode`` bypasses them. Synchronizers
+into the core domain have three stages for the ten-year MTBF target, and those
+into the register domain have two. The asynchronously asserted reset forces
+``ing_ready`` and ``reg_ack`` low at once, so no port accepts a transfer at the
+edge where its reset arrives.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Contents
+   * - ``ingress_queue``
+     - 12
+     - input register, enqueue and drop, counts, pointers and ordering
+       numbers of 24 queues, ``ing_full``, the SRAM behind
+       ``descriptor_ram``, read with refill and write buffer, flush
+   * - ``matcher``
+     - 1
+     - head and next summaries of 288 queues, 12 grant arbiters, 12 accept
+       arbiters, refusal masks, match sequencing
+   * - ``service_tags``
+     - 12
+     - 12 pair tags with their remainders, the egress virtual time,
+       increment, raise to virtual time
+   * - ``credit_tracker``
+     - 12
+     - header and data counters for P, NP and Cpl, charge, refill, infinite
+       flags
+   * - ``dispatch``
+     - 12
+     - notch input registers, 12-to-1 descriptor select, grant output
+       register, read-out FIFO of 8 entries
+   * - ``credit_return``
+     - 12
+     - arbiter over read-out, drop and flush returns, ``crd_`` output register
+   * - ``register_port``
+     - 1
+     - ``reg_clk`` handshake, request toggle into the core, register decode
+       and read-back
+   * - wrappers
+     -
+     - ``descriptor_ram``, ``clock_gate``, ``synchronizer``,
+       ``reset_synchronizer``
+
+Memories
+--------
+
+Each ingress port has one ``fakeregfile_64x64`` (64 words of 64 bits, one read
+and one write port, both on ``clk``) behind ``descriptor_ram``. Queue ``q``
+(egress ``q mod 12``, posted and completion for ``q < 12``, non-posted
+otherwise) has four slots. Slots 0 and 2 share word ``2q``, and slots 1 and 3
+share word ``2q+1``, in the low and high halves. A write sets one half through
+the write mask. One read therefore returns both the slot being dispatched and
+the slot two places behind it, and that second slot refills the matcher's next
+summary. Words 48 to 63 are unused.
+
+A slot holds the descriptor with bits ``[3:0]`` replaced by the non-posted
+ordering number, since the egress is implied by the queue. Dispatch puts the
+ingress port number back in those bits.
+
+A word is never read and written in the same cycle. A colliding write waits
+one cycle in a write buffer, and a refill whose slot is still in that buffer
+is taken from it. The project's model of the SRAM returns unknown data for the
+whole word on a same-word read and write, so any such case fails in
+simulation.
+
+Match pipeline
+--------------
+
+The loop is two cycles long and sits wholly inside the matcher and its service
+tags and credit trackers.
+
+Grant cycle
+   Each egress forms the eligible set of its 24 queues. A queue is eligible
+   when its head summary is valid, its ordering number is clear (non-posted
+   only), its egress has at least one header credit and ``size`` data credits
+   of the head's class, the egress is enabled and below its read-out limit,
+   and its ingress port is not masked. Each pair first picks its candidate
+   queue, alternating when both are eligible. The egress then grants the pair
+   with the least tag, with ties going to the first pair at or after a
+   rotating pointer. The grant register holds the ingress, the queue, the lag
+   (virtual time minus tag) and the head's cost.
+
+Accept cycle
+   Each ingress accepts, among the grants addressed to it, the one with the
+   greatest lag, with ties going to the first egress at or after a rotating
+   pointer. At the end of the cycle the accepted pair's tag advances by its
+   increment, the virtual time moves up to the served tag if that is ahead of
+   it, the credits are charged, the head summary takes the next summary, and
+   the pop is registered. An egress whose grant was declined masks that
+   ingress in the next match only.
+
+A credit counter charged at the end of an accept cycle gates its queues in the
+following grant cycle, so the credit loop is one cycle. An UpdateFC increment
+is registered at the notch, registered again at the tracker and added in the
+next cycle, together with any charge in that cycle.
+
+Non-posted ordering
+   A non-posted descriptor stores the posted/completion enqueue number of its
+   pair (three bits, modulo 8) when it arrives. The matcher keeps the pair's
+   posted/completion grant number, and the non-posted head is eligible once
+   the two are equal. At most five posted/completion descriptors of a pair can
+   be ahead of a non-posted one (four queued and one in the input register),
+   so three bits never wrap. Posted and completion descriptors share a queue
+   and stay in order, and posted traffic is never blocked by non-posted
+   traffic.
+
+Tag arithmetic
+--------------
+
+A TLP costs ``c = 1 + size`` credits (1 to 257). The weight ``w`` runs from 1
+to 16. The tag of a pair counts its service normalized by weight, in tag units
+of ``2^(10-T)`` credits, where ``T`` is ``TAG_WIDTH``. An increment is
+therefore ``c * 2^(T-10) / w`` units, which the hardware computes as an exact
+quotient with a remainder carried by the pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - numerator ``n``
+     - ``c << max(T-10, 0)``
+   * - divisor ``d``
+     - ``w << max(10-T, 0)``
+   * - remainder ``r``
+     - ``0 <= r < d``, one per pair
+   * - on service
+     - ``x = n + r``, ``increment = floor(x / d)``, ``r = x - increment * d``
+
+No rounding is lost between TLPs, so long-run shares follow the weights
+exactly at any tag width. The width sets only the short-term resolution, which
+is one tag unit of normalized service.
+
+Every tag is compared with the egress virtual time ``V`` by signed ``T``-bit
+differences. Three rules keep every tag of an egress within
+``[V - 2^(T-3), V + m]``, where ``m`` is the largest increment:
+
+- A pair that is idle (no valid head in either queue) or credit-stalled (no
+  valid head with enough credits of its class) is raised to ``V`` whenever
+  ``V`` passes it. A queue released from a credit stall therefore starts at
+  the virtual time.
+- Any other pair is raised to ``V - 2^(T-3)`` whenever it falls further
+  behind than that.
+- A weight write of the pair, and the enable of its egress, set the tag to
+  ``V``.
+
+Two tags then never differ by more than ``2^(T-3) + m``, which is less than
+half the tag range, so a signed difference orders them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAG_WIDTH``
+     - Unit (credits)
+     - Largest increment ``m``
+     - Remainder bits
+     - ``2^(T-3) + m``
+     - Half range
+   * - 8
+     - 4
+     - 65
+     - 6
+     - 97
+     - 128
+   * - 9
+     - 2
+     - 129
+     - 5
+     - 193
+     - 256
+   * - 10
+     - 1
+     - 257
+     - 4
+     - 385
+     - 512
+   * - 11
+     - 1/2
+     - 514
+     - 4
+     - 770
+     - 1024
+   * - 12
+     - 1/4
+     - 1028
+     - 4
+     - 1540
+     - 2048
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - queue depth
+     - 4 descriptors
+     - two slots per SRAM word and two words per queue
+   * - header credit counter
+     - 12 bits
+     - largest scaled header advertisement (255 x 16)
+   * - data credit counter
+     - 16 bits
+     - largest scaled data advertisement (4095 x 16)
+   * - size field
+     - 9 bits
+     - 4096-byte TLP is 256 data credits
+   * - read-out FIFO
+     - 8 entries
+     - largest read-out limit
+   * - non-posted ordering number
+     - 3 bits
+     - at most five posted/completion descriptors ahead
+   * - error counts
+     - 16 bits, saturating
+     - diagnostic only
+
+Latency budget
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 1
+     - input register (``ing_valid`` and ``ing_ready`` high in cycle 0)
+   * - 2
+     - SRAM write, load message in the ingress queue
+   * - 3
+     - head summary in the matcher, pair tag raised
+   * - 4 or 5
+     - grant register (one cycle of wait for the match phase at worst)
+   * - 5 or 6
+     - accept, pop register
+   * - 6 or 7
+     - SRAM read, address driven straight from the pop register
+   * - 7 or 8
+     - ``gnt_`` output register and the refilled next summary
+
+A descriptor reaching an empty queue therefore raises ``gnt_valid`` at most 8
+cycles after it is taken, against a limit of 10. Every crossing between
+floorplan regions has a register at its source and at its destination,
+except two single-cycle paths that the pipeline depends on: the pop register
+to the SRAM read address, and the SRAM read data to the matcher's summaries
+and the ``gnt_`` output register. A queue refilled in this way can be popped
+at every match, so a single flow reaches line rate.
+
+Throughput
+----------
+
+A Gen6 x8 link carries 64 GT/s on 8 lanes, and 236 of every 256 flit bytes are
+TLP bytes, so the line rate is 59.0 GB/s. A 128-byte TLP with its 16-byte
+header takes 2.44 ns at that rate. One grant per egress every two cycles of
+1.111 ns is one every 2.222 ns, or 110% of line rate for 128-byte TLPs and more
+for larger ones.
+
+One grant-accept round per match fills the two cycles. The reference runs
+several rounds. A second round within the same two cycles was weighed and left
+out, because it adds about 12,000 cells and a comparator level to both cycles.
+With one round and the refusal mask, a pattern that admits a full matching (a
+permutation, a single flow, or many ingresses to one egress) is matched in
+full at every match. Under uniform random destinations fewer grants are made,
+and the testbench measures that fraction. The line-rate claim covers 128-byte
+and larger TLPs for traffic that admits a full matching.
