@@ -222,8 +222,9 @@ service to claim.
 An ingress port that receives grants from several egresses in one match
 accepts the one whose pair is furthest behind its egress's virtual time. An
 egress whose grant was declined does not grant that ingress port in the next
-match, so it cannot be refused for ever. The two queues of one pair take turns
-when both are eligible.
+match, and the ingress port prefers that egress's next grant over any egress
+it has not declined, so no egress is refused for ever. The two queues of one
+pair take turns when both are eligible.
 
 Register port
 -------------

@@ -127,8 +127,9 @@ the slot two places behind it, and that second slot refills the matcher's next
 summary. Words 48 to 63 are unused.
 
 A slot holds the descriptor with bits ``[3:0]`` replaced by the non-posted
-ordering number, since the egress is implied by the queue. Dispatch puts the
-ingress port number back in those bits.
+enqueue number of its pair (posted and completion slots), since the egress is
+implied by the queue. Dispatch puts the ingress port number back in those
+bits.
 
 A word is never read and written in the same cycle. A colliding write waits
 one cycle in a write buffer, and a refill whose slot is still in that buffer
@@ -156,7 +157,11 @@ Grant cycle
 Accept cycle
    Each ingress accepts, among the grants addressed to it, the one with the
    greatest lag, with ties going to the first egress at or after a rotating
-   pointer. At the end of the cycle the accepted pair's tag advances by its
+   pointer. An egress that the ingress declined before, and has not accepted
+   since, comes ahead of the others, whatever its lag. Without that
+   preference an egress whose only candidate is a contended ingress never
+   moves its virtual time, keeps a lag of zero and can be declined for ever
+   (the testbench found this with flows 6 to 2, 6 to 3 and 7 to 2). At the end of the cycle the accepted pair's tag advances by its
    increment, the virtual time moves up to the served tag if that is ahead of
    it, the credits are charged, the head summary takes the next summary, and
    the pop is registered. An egress whose grant was declined masks that
@@ -168,14 +173,22 @@ is registered at the notch, registered again at the tracker and added in the
 next cycle, together with any charge in that cycle.
 
 Non-posted ordering
-   A non-posted descriptor stores the posted/completion enqueue number of its
-   pair (three bits, modulo 8) when it arrives. The matcher keeps the pair's
-   posted/completion grant number, and the non-posted head is eligible once
-   the two are equal. At most five posted/completion descriptors of a pair can
-   be ahead of a non-posted one (four queued and one in the input register),
-   so three bits never wrap. Posted and completion descriptors share a queue
-   and stay in order, and posted traffic is never blocked by non-posted
-   traffic.
+   When a posted or completion descriptor is written into its queue, it
+   stores the non-posted enqueue number of its pair (three bits, modulo 8),
+   the count of non-posted descriptors of that pair taken so far. The matcher
+   keeps the pair's non-posted grant number. The non-posted head is blocked
+   while the pair's posted/completion head is valid and carries a number
+   equal to the non-posted grant number, because that descriptor was taken
+   before the non-posted head. The two numbers differ by at most four, so
+   three bits never wrap. A disable of the egress resets both numbers.
+   Posted and completion descriptors share a queue and stay in order, and
+   posted traffic never waits for non-posted traffic.
+
+   The plan first compared a number stored in the non-posted descriptor with
+   the pair's posted grant number. Model checking showed that rule
+   deadlocking as soon as a posted descriptor taken after a non-posted one is
+   granted first (see the model checking page), so the number now travels
+   with the posted and completion descriptors.
 
 Tag arithmetic
 --------------
@@ -203,6 +216,15 @@ quotient with a remainder carried by the pair:
 No rounding is lost between TLPs, so long-run shares follow the weights
 exactly at any tag width. The width sets only the short-term resolution, which
 is one tag unit of normalized service.
+
+The division does not fit in the accept cycle at the slow corner. At the end
+of the accept cycle the served pair's tag therefore takes a stand-in,
+``tag + (n >> floor(log2 d)) + 1``, which is never below the exact result.
+The exact increment and remainder are computed over the accept cycle and the
+following grant cycle, and replace the stand-in at the end of that grant
+cycle. Only that one grant cycle sees the stand-in, so a pair served in one
+match can lose at most one grant that it would otherwise have won in the
+next, and long-run shares are unchanged.
 
 Every tag is compared with the egress virtual time ``V`` by signed ``T``-bit
 differences. Three rules keep every tag of an egress within
@@ -284,9 +306,9 @@ Sizes
    * - read-out FIFO
      - 8 entries
      - largest read-out limit
-   * - non-posted ordering number
+   * - non-posted enqueue and grant numbers
      - 3 bits
-     - at most five posted/completion descriptors ahead
+     - they differ by at most four
    * - error counts
      - 16 bits, saturating
      - diagnostic only

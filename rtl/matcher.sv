@@ -1,0 +1,429 @@
+module matcher #(
+  parameter int TAG_WIDTH = 10
+) (
+  input  logic          clock,
+  input  logic          reset,
+  input  logic          test_mode,
+
+  input  logic [11:0]   load_valid,
+  input  logic [59:0]   load_queue,
+  input  logic [107:0]  load_size,
+  input  logic [47:0]   load_info,
+  input  logic [11:0]   refill_valid,
+  input  logic [107:0]  refill_size,
+  input  logic [47:0]   refill_info,
+  output logic [11:0]   pop_valid,
+  output logic [59:0]   pop_queue,
+
+  output logic [11:0]   accept_valid,
+  output logic [47:0]   accept_ingress,
+  output logic [23:0]   accept_class,
+  output logic [107:0]  accept_size,
+  input  logic [11:0]   below_limit,
+
+  input  logic [11:0]   update_valid,
+  input  logic [23:0]   update_class,
+  input  logic [143:0]  update_header,
+  input  logic [191:0]  update_data,
+  output logic [11:0]   update_error,
+
+  input  logic [11:0]   egress_enable,
+  input  logic [575:0]  weights,
+  input  logic          weight_write_valid,
+  input  logic [3:0]    weight_write_egress,
+  input  logic [3:0]    weight_write_ingress,
+  input  logic          credit_write_valid,
+  input  logic [3:0]    credit_write_egress,
+  input  logic [1:0]    credit_write_class,
+  input  logic [11:0]   credit_write_header,
+  input  logic [15:0]   credit_write_data,
+  output logic [431:0]  header_counts,
+  output logic [575:0]  data_counts,
+  output logic [35:0]   header_infinite,
+  output logic [35:0]   data_infinite
+);
+
+  localparam int RELATIVE_WIDTH = TAG_WIDTH - 1;
+  localparam int KEY_WIDTH = RELATIVE_WIDTH + 2;
+
+  // phase 0 grants, phase 1 accepts
+  logic phase;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  logic [11:0] enabled;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      enabled <= 12'd0;
+    end else begin
+      enabled <= egress_enable;
+    end
+  end
+
+  // head summaries, by ingress and queue
+  logic        head_valid [12][24];
+  logic [8:0]  head_size [12][24];
+  logic        head_completion [12][12];
+  logic        head_blocking [12][12];
+
+  // accept results, by ingress
+  logic        accept_ok [12];
+  logic [3:0]  accept_egress [12];
+  logic        accept_non_posted [12];
+  logic [4:0]  accept_queue [12];
+
+  // pop registers
+  logic [4:0]  popped_queue [12];
+  logic        previous_valid [12];
+  logic [4:0]  previous_queue [12];
+
+  for (genvar i = 0; i < 12; i++) begin : ingress
+    logic [4:0] loaded_queue;
+    logic [2:0] non_posted_granted [12];
+
+    assign loaded_queue = load_queue[5*i +: 5];
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        pop_valid[i] <= 1'b0;
+        previous_valid[i] <= 1'b0;
+      end else begin
+        pop_valid[i] <= accept_ok[i];
+        previous_valid[i] <= pop_valid[i];
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      popped_queue[i] <= accept_queue[i];
+      previous_queue[i] <= popped_queue[i];
+    end
+
+    assign pop_queue[5*i +: 5] = popped_queue[i];
+
+    // NP grant number of each pair, modulo 8, cleared while the egress is down
+    for (genvar e = 0; e < 12; e++) begin : pair
+      always_ff @(posedge clock) begin
+        if (reset || !enabled[e]) begin
+          non_posted_granted[e] <= 3'd0;
+        end else if (accept_ok[i] && accept_non_posted[i] && accept_egress[i] == e) begin
+          non_posted_granted[e] <= non_posted_granted[e] + 3'd1;
+        end
+      end
+    end
+
+    for (genvar q = 0; q < 24; q++) begin : queue
+      logic pop;
+      logic load;
+      logic refill;
+
+      assign pop = accept_ok[i] && accept_queue[i] == q;
+      assign load = load_valid[i] && loaded_queue == q;
+      assign refill = refill_valid[i] && previous_valid[i] && previous_queue[i] == q;
+
+      // A P/C entry holds its completion flag and the NP enqueue number of
+      // the pair when it arrived. While that number equals the pair's NP
+      // grant number, the P/C head is older than the NP head and blocks it.
+      if (q < 12) begin : posted
+        logic [12:0] head;
+
+        queue_summary #(
+          .INFO_WIDTH(4)
+        ) summary (
+          .clock(clock),
+          .reset(reset),
+          .test_mode(test_mode),
+          .enabled(enabled[q]),
+          .pop(pop),
+          .load(load),
+          .load_entry({load_info[4*i +: 4], load_size[9*i +: 9]}),
+          .refill(refill),
+          .refill_entry({refill_info[4*i +: 4], refill_size[9*i +: 9]}),
+          .head_valid(head_valid[i][q]),
+          .head(head)
+        );
+
+        assign head_completion[i][q] = head[12];
+        assign head_blocking[i][q] = head_valid[i][q] && head[11:9] == non_posted_granted[q];
+        assign head_size[i][q] = head[8:0];
+      end else begin : non_posted
+        queue_summary #(
+          .INFO_WIDTH(0)
+        ) summary (
+          .clock(clock),
+          .reset(reset),
+          .test_mode(test_mode),
+          .enabled(enabled[q - 12]),
+          .pop(pop),
+          .load(load),
+          .load_entry(load_size[9*i +: 9]),
+          .refill(refill),
+          .refill_entry(refill_size[9*i +: 9]),
+          .head_valid(head_valid[i][q]),
+          .head(head_size[i][q])
+        );
+      end
+    end
+  end
+
+  // grant registers, by egress
+  logic                      grant_valid [12];
+  logic [3:0]                grant_ingress [12];
+  logic                      grant_non_posted [12];
+  logic                      grant_completion [12];
+  logic [8:0]                grant_size [12];
+  logic [3:0]                grant_weight [12];
+  logic [RELATIVE_WIDTH-1:0] grant_relative [12];
+  logic                      accepted [12];
+
+  for (genvar e = 0; e < 12; e++) begin : egress
+    logic [2:0]                  header_available;
+    logic [2:0]                  data_large;
+    logic [23:0]                 data_low;
+    logic [12*RELATIVE_WIDTH-1:0] relative_tag;
+    logic [11:0]                 active;
+    logic [12*KEY_WIDTH-1:0]     keys;
+    logic [12*19-1:0]            candidates;
+    logic [KEY_WIDTH-1:0]        best_key;
+    logic [18:0]                 best;
+    logic [3:0]                  pointer;
+    logic [11:0]                 posted_last;
+    logic                        mask_valid;
+    logic [3:0]                  mask_ingress;
+    logic [1:0]                  grant_class;
+
+    // eligibility of each pair
+    for (genvar i = 0; i < 12; i++) begin : pair
+      logic       completion;
+      logic [8:0] posted_size;
+      logic [8:0] non_posted_size;
+      logic       posted_header;
+      logic       posted_large;
+      logic [7:0] posted_low;
+      logic       posted_credit;
+      logic       non_posted_credit;
+      logic       masked;
+      logic       posted_ok;
+      logic       non_posted_ok;
+      logic       take_non_posted;
+
+      assign completion = head_completion[i][e];
+      assign posted_size = head_size[i][e];
+      assign non_posted_size = head_size[i][e + 12];
+      assign posted_header = completion ? header_available[2] : header_available[0];
+      assign posted_large = completion ? data_large[2] : data_large[0];
+      assign posted_low = completion ? data_low[23:16] : data_low[7:0];
+      assign posted_credit = posted_header && (posted_large || (!posted_size[8] && posted_size[7:0] <= posted_low));
+      assign non_posted_credit = header_available[1] && (data_large[1] || (!non_posted_size[8] && non_posted_size[7:0] <= data_low[15:8]));
+      assign masked = mask_valid && mask_ingress == i;
+      assign posted_ok = head_valid[i][e] && posted_credit && !masked;
+      assign non_posted_ok = head_valid[i][e + 12] && !head_blocking[i][e] && non_posted_credit && !masked;
+      assign take_non_posted = non_posted_ok && (!posted_ok || posted_last[i]);
+      assign active[i] = (head_valid[i][e] && posted_credit) || (head_valid[i][e + 12] && non_posted_credit);
+
+      assign keys[KEY_WIDTH*i +: KEY_WIDTH] = {!(posted_ok || non_posted_ok), relative_tag[RELATIVE_WIDTH*i +: RELATIVE_WIDTH], pointer > i};
+      assign candidates[19*i +: 19] = {weights[4*(12*e+i) +: 4], 4'(i), take_non_posted, !take_non_posted && completion, take_non_posted ? non_posted_size : posted_size};
+    end
+
+    // least tag among the eligible pairs
+    minimum_select #(
+      .COUNT(12),
+      .KEY_WIDTH(KEY_WIDTH),
+      .DATA_WIDTH(19)
+    ) least (
+      .keys(keys),
+      .data(candidates),
+      .key(best_key),
+      .selected(best)
+    );
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        grant_valid[e] <= 1'b0;
+      end else begin
+        grant_valid[e] <= !phase && !best_key[KEY_WIDTH-1] && enabled[e] && below_limit[e];
+      end
+    end
+
+    // The grant fields are used in the accept cycle only, so they load at
+    // every edge and need no enable.
+    always_ff @(posedge clock) begin
+      grant_weight[e] <= best[18:15];
+      grant_ingress[e] <= best[14:11];
+      grant_non_posted[e] <= best[10];
+      grant_completion[e] <= best[9];
+      grant_size[e] <= best[8:0];
+      grant_relative[e] <= best_key[KEY_WIDTH-2:1];
+    end
+
+    // match state, updated at the end of the accept cycle
+    always_comb begin
+      accepted[e] = 1'b0;
+      for (int i = 0; i < 12; i++) begin
+        if (accept_ok[i] && accept_egress[i] == e) begin
+          accepted[e] = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        pointer <= 4'd0;
+        posted_last <= 12'd0;
+        mask_valid <= 1'b0;
+      end else if (phase) begin
+        mask_valid <= grant_valid[e] && !accepted[e];
+        if (accepted[e]) begin
+          pointer <= grant_ingress[e] == 4'd11 ? 4'd0 : grant_ingress[e] + 4'd1;
+          posted_last[grant_ingress[e]] <= !grant_non_posted[e];
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (phase) begin
+        mask_ingress <= grant_ingress[e];
+      end
+    end
+
+    assign grant_class = grant_non_posted[e] ? 2'd1 : {grant_completion[e], 1'b0};
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        accept_valid[e] <= 1'b0;
+      end else begin
+        accept_valid[e] <= accepted[e];
+      end
+    end
+
+    // dispatch reads these only with accept_valid
+    always_ff @(posedge clock) begin
+      accept_ingress[4*e +: 4] <= grant_ingress[e];
+      accept_class[2*e +: 2] <= grant_class;
+      accept_size[9*e +: 9] <= grant_size[e];
+    end
+
+    // Port expressions and output slices go through local signals, which
+    // Icarus needs for the four-state run.
+    logic        weight_written;
+    logic        credit_written;
+    logic [35:0] header_count;
+    logic [47:0] data_count;
+    logic [2:0]  header_unlimited;
+    logic [2:0]  data_unlimited;
+    logic        update_overflow;
+
+    assign weight_written = weight_write_valid && weight_write_egress == 4'(e);
+    assign credit_written = credit_write_valid && credit_write_egress == 4'(e);
+    assign header_counts[36*e +: 36] = header_count;
+    assign data_counts[48*e +: 48] = data_count;
+    assign header_infinite[3*e +: 3] = header_unlimited;
+    assign data_infinite[3*e +: 3] = data_unlimited;
+    assign update_error[e] = update_overflow;
+
+    service_tags #(
+      .TAG_WIDTH(TAG_WIDTH)
+    ) tags (
+      .clock(clock),
+      .reset(reset),
+      .enabled(enabled[e]),
+      .weight_write(weight_written),
+      .weight_write_ingress(weight_write_ingress),
+      .grant_ingress(grant_ingress[e]),
+      .grant_weight(grant_weight[e]),
+      .grant_size(grant_size[e]),
+      .accepted(accepted[e]),
+      .active(active),
+      .relative_tag(relative_tag)
+    );
+
+    credit_tracker credits (
+      .clock(clock),
+      .reset(reset),
+      .enabled(egress_enable[e]),
+      .write_valid(credit_written),
+      .write_class(credit_write_class),
+      .write_header(credit_write_header),
+      .write_data(credit_write_data),
+      .update_valid(update_valid[e]),
+      .update_class(update_class[2*e +: 2]),
+      .update_header(update_header[12*e +: 12]),
+      .update_data(update_data[16*e +: 16]),
+      .charge(accepted[e]),
+      .charge_class(grant_class),
+      .charge_size(grant_size[e]),
+      .header_available(header_available),
+      .data_large(data_large),
+      .data_low(data_low),
+      .header_count(header_count),
+      .data_count(data_count),
+      .header_infinite(header_unlimited),
+      .data_infinite(data_unlimited),
+      .update_error(update_overflow)
+    );
+  end
+
+  // accept, by ingress
+  // An egress declined by this ingress is preferred until its grant is taken,
+  // then the greatest lag (the least relative tag), then the rotating pointer.
+  // The one-match refusal mask alone can lock in step with another egress's
+  // service and starve a pair, which the declined set prevents.
+  localparam int ACCEPT_KEY_WIDTH = KEY_WIDTH + 1;
+
+  for (genvar i = 0; i < 12; i++) begin : choice
+    logic [12*ACCEPT_KEY_WIDTH-1:0] keys;
+    logic [12*5-1:0]                offers;
+    logic [ACCEPT_KEY_WIDTH-1:0]    best_key;
+    logic [4:0]                     best;
+    logic [3:0]                     pointer;
+    logic [11:0]                    offered;
+    logic [11:0]                    declined;
+
+    for (genvar e = 0; e < 12; e++) begin : offer
+      assign offered[e] = grant_valid[e] && enabled[e] && grant_ingress[e] == i;
+      assign keys[ACCEPT_KEY_WIDTH*e +: ACCEPT_KEY_WIDTH] = {!offered[e], !declined[e], grant_relative[e], pointer > e};
+      assign offers[5*e +: 5] = {4'(e), grant_non_posted[e]};
+    end
+
+    minimum_select #(
+      .COUNT(12),
+      .KEY_WIDTH(ACCEPT_KEY_WIDTH),
+      .DATA_WIDTH(5)
+    ) least (
+      .keys(keys),
+      .data(offers),
+      .key(best_key),
+      .selected(best)
+    );
+
+    assign accept_ok[i] = !best_key[ACCEPT_KEY_WIDTH-1];
+    assign accept_egress[i] = best[4:1];
+    assign accept_non_posted[i] = best[0];
+    assign accept_queue[i] = best[0] ? {1'b0, best[4:1]} + 5'd12 : {1'b0, best[4:1]};
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        pointer <= 4'd0;
+      end else if (accept_ok[i]) begin
+        pointer <= best[4:1] == 4'd11 ? 4'd0 : best[4:1] + 4'd1;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      for (int e = 0; e < 12; e++) begin
+        if (reset || !enabled[e]) begin
+          declined[e] <= 1'b0;
+        end else if (offered[e]) begin
+          declined[e] <= !(accept_ok[i] && best[4:1] == 4'(e));
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,384 @@
+module register_port (
+  // the synchronizers take the same resets asynchronously
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic          register_clock,
+  input  logic          register_reset,
+  input  logic          reg_req,
+  input  logic          reg_write,
+  input  logic [9:0]    reg_addr,
+  // no register holds bits 31:28
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]   reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic          reg_ack,
+  output logic [31:0]   reg_rdata,
+
+  input  logic          clock,
+  input  logic          reset,
+  input  logic          handshake_reset,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic          test_mode,
+  input  logic          flush_busy,
+
+  output logic [11:0]   egress_enable,
+  output logic [575:0]  weights,
+  output logic [35:0]   limits,
+  output logic          weight_write_valid,
+  output logic [3:0]    weight_write_egress,
+  output logic [3:0]    weight_write_ingress,
+  output logic          credit_write_valid,
+  output logic [3:0]    credit_write_egress,
+  output logic [1:0]    credit_write_class,
+  output logic [11:0]   credit_write_header,
+  output logic [15:0]   credit_write_data,
+
+  input  logic [431:0]  header_counts,
+  input  logic [575:0]  data_counts,
+  input  logic [35:0]   header_infinite,
+  input  logic [35:0]   data_infinite,
+
+  input  logic [11:0]   drop,
+  input  logic [11:0]   update_error,
+  input  logic [11:0]   readout_error
+);
+
+  // register clock side
+  logic        request_in;
+  logic        write_in;
+  logic [9:0]  address_in;
+  logic [27:0] wdata_in;
+  logic        issued;
+  logic        request_toggle;
+  logic        seen_synchronized;
+  logic        seen;
+  logic        done;
+  logic [31:0] read_data;
+
+  always_ff @(posedge register_clock) begin
+    if (register_reset) begin
+      request_in <= 1'b0;
+    end else begin
+      request_in <= reg_req;
+    end
+  end
+
+  logic request_clock;
+
+  clock_gate request_gate (
+    .clock(register_clock),
+    .enable(!issued),
+    .test_enable(test_mode),
+    .gated_clock(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    write_in <= reg_write;
+    address_in <= reg_addr;
+    wdata_in <= reg_wdata[27:0];
+  end
+
+  assign done = issued && seen_synchronized == request_toggle;
+
+  always_ff @(posedge register_clock) begin
+    if (register_reset) begin
+      issued <= 1'b0;
+      request_toggle <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (request_in && !issued) begin
+        issued <= 1'b1;
+        request_toggle <= !request_toggle;
+      end else if (done && !request_in) begin
+        issued <= 1'b0;
+      end
+      reg_ack <= request_in && done;
+    end
+  end
+
+  logic response_clock;
+
+  clock_gate response_gate (
+    .clock(register_clock),
+    .enable(request_in && done && !reg_ack),
+    .test_enable(test_mode),
+    .gated_clock(response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    reg_rdata <= read_data;
+  end
+
+  synchronizer #(
+    .STAGES(2)
+  ) seen_synchronizer (
+    .clock(register_clock),
+    .reset(register_reset),
+    .data_in(seen),
+    .data_out(seen_synchronized)
+  );
+
+  // core clock side
+  logic        request_synchronized;
+  logic        captured;
+  logic        busy;
+  logic        perform;
+  logic        write;
+  logic [9:0]  address;
+  logic [27:0] wdata;
+
+  synchronizer #(
+    .STAGES(3)
+  ) request_synchronizer (
+    .clock(clock),
+    .reset(handshake_reset),
+    .data_in(request_toggle),
+    .data_out(request_synchronized)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= flush_busy;
+    end
+  end
+
+  // the handshake state answers to the register reset alone, so a core
+  // reset neither repeats nor drops an access. an access waits for the end
+  // of a core reset and of any flush. busy follows an ENABLE write within
+  // two cycles, long before the next request can cross from reg_clk.
+  logic capture;
+  logic decoded;
+
+  assign capture = request_synchronized != seen && !captured;
+  assign perform = decoded && !handshake_reset && !reset && !busy;
+
+  always_ff @(posedge clock) begin
+    if (handshake_reset) begin
+      seen <= 1'b0;
+      captured <= 1'b0;
+      decoded <= 1'b0;
+    end else begin
+      if (capture) begin
+        captured <= 1'b1;
+      end else if (perform) begin
+        captured <= 1'b0;
+        decoded <= 1'b0;
+        seen <= !seen;
+      end else if (captured) begin
+        decoded <= 1'b1;
+      end
+    end
+  end
+
+  // write_in, address_in and wdata_in are loaded only while no request is
+  // outstanding and hold until the acknowledge returns, so they have been
+  // stable for the two synchronizer cycles before the core samples them.
+  // the paths are bounded by set_max_delay instead of timed.
+  logic capture_clock;
+
+  clock_gate capture_gate (
+    .clock(clock),
+    .enable(capture),
+    .test_enable(test_mode),
+    .gated_clock(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    write <= write_in;
+    address <= address_in;
+    wdata <= wdata_in;
+  end
+
+  // decode
+  logic [11:0] egress_select;
+  logic [11:0] index_select;
+  logic [11:0] credit_select;
+  logic [2:0]  class_select;
+  logic        weight_hit;
+  logic        credit_hit;
+  logic        enable_hit;
+  logic        limit_hit;
+  logic        drop_hit;
+  logic        update_error_hit;
+  logic        readout_error_hit;
+  logic        write_access;
+
+  logic decode_clock;
+
+  clock_gate decode_gate (
+    .clock(clock),
+    .enable(captured && !decoded),
+    .test_enable(test_mode),
+    .gated_clock(decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
+    egress_select <= 12'd1 << address[7:4];
+    index_select <= 12'd1 << address[3:0];
+    credit_select <= 12'd1 << address[5:2];
+    class_select <= 3'd1 << address[1:0];
+    weight_hit <= address[9:8] == 2'd0 && address[7:4] < 4'd12 && address[3:0] < 4'd12;
+    credit_hit <= address[9:6] == 4'b0100 && address[5:2] < 4'd12 && address[1:0] != 2'd3;
+    enable_hit <= address == 10'h140;
+    limit_hit <= address[9:4] == 6'h15 && address[3:0] < 4'd12;
+    drop_hit <= address[9:4] == 6'h18 && address[3:0] < 4'd12;
+    update_error_hit <= address[9:4] == 6'h19 && address[3:0] < 4'd12;
+    readout_error_hit <= address[9:4] == 6'h1a && address[3:0] < 4'd12;
+  end
+
+  assign write_access = perform && write;
+
+  // configuration registers
+  logic [3:0] weight [12][12];
+  logic [2:0] limit [12];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      egress_enable <= 12'd0;
+      for (int e = 0; e < 12; e++) begin
+        limit[e] <= 3'd7;
+        for (int i = 0; i < 12; i++) begin
+          weight[e][i] <= 4'd0;
+        end
+      end
+    end else if (write_access) begin
+      if (enable_hit) begin
+        egress_enable <= wdata[11:0];
+      end
+      for (int e = 0; e < 12; e++) begin
+        if (limit_hit && index_select[e]) begin
+          limit[e] <= wdata[2:0];
+        end
+        for (int i = 0; i < 12; i++) begin
+          if (weight_hit && egress_select[e] && index_select[i]) begin
+            weight[e][i] <= wdata[3:0];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 12; e++) begin : configuration
+    assign limits[3*e +: 3] = limit[e];
+    for (genvar i = 0; i < 12; i++) begin : pair
+      assign weights[4*(12*e+i) +: 4] = weight[e][i];
+    end
+  end
+
+  // write strobes
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      weight_write_valid <= 1'b0;
+      credit_write_valid <= 1'b0;
+    end else begin
+      weight_write_valid <= write_access && weight_hit;
+      credit_write_valid <= write_access && credit_hit;
+    end
+  end
+
+  assign weight_write_egress = address[7:4];
+  assign weight_write_ingress = address[3:0];
+  assign credit_write_egress = address[5:2];
+  assign credit_write_class = address[1:0];
+  assign credit_write_header = wdata[11:0];
+  assign credit_write_data = wdata[27:12];
+
+  // error counts
+  logic [11:0] drop_event;
+  logic [11:0] update_error_event;
+  logic [11:0] readout_error_event;
+  logic [15:0] drop_count [12];
+  logic [15:0] update_error_count [12];
+  logic [15:0] readout_error_count [12];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      drop_event <= 12'd0;
+      update_error_event <= 12'd0;
+      readout_error_event <= 12'd0;
+    end else begin
+      drop_event <= drop;
+      update_error_event <= update_error;
+      readout_error_event <= readout_error;
+    end
+  end
+
+  for (genvar k = 0; k < 12; k++) begin : counter
+    error_counter drop_counter (
+      .clock(clock),
+      .reset(reset),
+      .test_mode(test_mode),
+      .event_pulse(drop_event[k]),
+      .clear(write_access && drop_hit && index_select[k]),
+      .count(drop_count[k])
+    );
+
+    error_counter update_error_counter (
+      .clock(clock),
+      .reset(reset),
+      .test_mode(test_mode),
+      .event_pulse(update_error_event[k]),
+      .clear(write_access && update_error_hit && index_select[k]),
+      .count(update_error_count[k])
+    );
+
+    error_counter readout_error_counter (
+      .clock(clock),
+      .reset(reset),
+      .test_mode(test_mode),
+      .event_pulse(readout_error_event[k]),
+      .clear(write_access && readout_error_hit && index_select[k]),
+      .count(readout_error_count[k])
+    );
+  end
+
+  // read-back
+  logic [3:0]  weight_row [12];
+  logic [3:0]  weight_value;
+  logic [29:0] credit_value;
+  logic [2:0]  limit_value;
+  logic [15:0] count_value;
+  logic [31:0] read_value;
+
+  always_comb begin
+    weight_value = 4'd0;
+    credit_value = 30'd0;
+    limit_value = 3'd0;
+    count_value = 16'd0;
+    for (int e = 0; e < 12; e++) begin
+      weight_row[e] = 4'd0;
+      for (int i = 0; i < 12; i++) begin
+        weight_row[e] = weight_row[e] | (weight[e][i] & {4{index_select[i]}});
+      end
+      weight_value = weight_value | (weight_row[e] & {4{egress_select[e]}});
+      for (int c = 0; c < 3; c++) begin
+        credit_value = credit_value | ({data_infinite[3*e+c], header_infinite[3*e+c], data_counts[16*(3*e+c) +: 16], header_counts[12*(3*e+c) +: 12]}
+                                       & {30{credit_select[e] && class_select[c]}});
+      end
+      limit_value = limit_value | (limit[e] & {3{index_select[e]}});
+      count_value = count_value | (drop_count[e] & {16{drop_hit && index_select[e]}})
+                                | (update_error_count[e] & {16{update_error_hit && index_select[e]}})
+                                | (readout_error_count[e] & {16{readout_error_hit && index_select[e]}});
+    end
+    read_value = ({28'd0, weight_value} & {32{weight_hit}})
+               | ({2'd0, credit_value} & {32{credit_hit}})
+               | ({20'd0, egress_enable} & {32{enable_hit}})
+               | ({29'd0, limit_value} & {32{limit_hit}})
+               | {16'd0, count_value};
+  end
+
+  logic read_clock;
+
+  clock_gate read_gate (
+    .clock(clock),
+    .enable(perform),
+    .test_enable(test_mode),
+    .gated_clock(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= read_value;
+  end
+
+endmodule
