@@ -1,0 +1,916 @@
+#!/usr/bin/env python3
+import argparse
+import random
+from pathlib import Path
+
+from reference import (
+    Block, COMPLETION, CREDIT_BASE, DATA_MAX, DROP_COUNT_BASE, ENABLE_ADDRESS, HEADER_MAX,
+    LIMIT_BASE, NON_POSTED, PORTS, POSTED, READOUT_ERROR_BASE, SIZE_MAX, UPDATE_ERROR_BASE,
+    cost, descriptor, register_addresses, simulate_backlogged, unlisted_addresses,
+    weighted_max_min,
+)
+
+COMMAND = "python3 model/generate_cases.py"
+ALL = (1 << PORTS) - 1
+
+OPS = {name: code for code, name in enumerate([
+    "end", "wait", "write", "read", "read_shadow", "read_either", "push", "wait_sent",
+    "wait_level", "wait_idle", "readout", "readout_pulse", "update", "refill", "pause",
+    "core_reset", "reg_reset", "count_begin", "expect_grants", "rate_begin", "rate_end",
+    "match_begin", "match_end", "bound", "share_begin", "share_check", "starve", "latency",
+    "figure", "return_total", "attribute", "expect_rate", "timeout", "reset_offer",
+    "expect_ready", "wait_grant",
+])}
+
+FIGURE_LINE_RATE = 0
+FIGURE_LATENCY = 1
+FIGURE_MATCHED_UNIFORM = 2
+FIGURE_MATCHED_HOT = 3
+FIGURE_GRANT_GAP = 4
+AT_LEAST = 1
+AT_MOST = 2
+EXACT = 0
+
+
+def weight_address(egress, ingress):
+    return 16 * egress + ingress
+
+
+def credit_address(egress, klass):
+    return CREDIT_BASE + 4 * egress + klass
+
+
+def credit_word(header, data):
+    return (header & HEADER_MAX) | ((data & DATA_MAX) << 12)
+
+
+class Program:
+    """A run's command list, kept in step with the reference model."""
+
+    def __init__(self, name):
+        self.name = name
+        self.lines = []
+        self.block = Block()
+        self.handle = 1
+
+    def op(self, name, a=0, b=0, c=0):
+        self.lines.append(f"{OPS[name]:08x} {a & 0xFFFFFFFF:08x} {b & 0xFFFFFFFF:08x} {c & 0xFFFFFFFF:08x}")
+
+    def label(self, text):
+        self.lines.append(f"// {text}")
+
+    # register port
+
+    def write(self, address, data):
+        self.block.write(address, data)
+        self.op("write", address, data)
+
+    def read(self, address, mask=0xFFFFFFFF):
+        self.op("read", address, self.block.read(address), mask)
+
+    def read_shadow(self, address):
+        self.op("read_shadow", address)
+
+    def credits(self, egress, klass, header, data):
+        self.write(credit_address(egress, klass), credit_word(header, data))
+
+    def enable(self, mask):
+        self.write(ENABLE_ADDRESS, mask)
+
+    def configure(self, egresses=ALL, posted=(0, 0), non_posted=(0, 0), completion=(0, 0)):
+        for egress in range(PORTS):
+            if (egresses >> egress) & 1:
+                for klass, pair in ((POSTED, posted), (NON_POSTED, non_posted), (COMPLETION, completion)):
+                    self.credits(egress, klass, *pair)
+        self.enable(egresses | self.enabled_mask())
+
+    def enabled_mask(self):
+        return sum(1 << egress for egress in range(PORTS) if self.block.enabled[egress])
+
+    # traffic
+
+    def push(self, ingress, egress, klass=POSTED, size=8, count=1, force=False, probe=False):
+        value = descriptor(egress, klass, size, self.handle)
+        for offset in range(count):
+            self.block.take(ingress, value + (offset << 15))
+        self.handle = (self.handle + count) & 0x1FFFF
+        self.op("push", ingress, value, count | (int(force) << 16) | (int(probe) << 17))
+        return value
+
+    def push_value(self, ingress, value):
+        self.block.take(ingress, value)
+        self.op("push", ingress, value, 1)
+
+    def latency(self, ingress, egress, klass, size):
+        value = descriptor(egress, klass, size, self.handle)
+        self.handle += 1
+        self.block.take(ingress, value)
+        self.op("latency", ingress, value)
+
+    def charged(self, egress, klass, size, count=1):
+        for _ in range(count):
+            self.block.grant(egress, descriptor(egress, klass, size))
+
+    def update(self, egress, klass, header, data):
+        self.block.update(egress, klass, header, data)
+        self.op("update", egress | (klass << 8), header, data)
+
+    def readout_pulse(self, mask, errors=()):
+        for egress in errors:
+            self.block.readout_error(egress)
+        self.op("readout_pulse", mask)
+
+    def core_reset(self, low_cycles, delay=0, background=False, offer=False):
+        self.op("core_reset", low_cycles, delay, int(background))
+        self.block.reset()
+        if offer:
+            for ingress in range(PORTS):
+                self.block.take(ingress, descriptor(ingress, POSTED, 8, 0x1ABCD))
+
+    def return_totals(self):
+        for ingress in range(PORTS):
+            for klass in range(3):
+                count, data = self.block.returns[ingress][klass]
+                self.op("return_total", ingress | (klass << 8), count, data)
+
+    def error_counts(self):
+        for port in range(PORTS):
+            self.read(DROP_COUNT_BASE + port)
+            self.read(UPDATE_ERROR_BASE + port)
+            self.read(READOUT_ERROR_BASE + port)
+
+    def finish(self):
+        self.op("wait_idle", 20000)
+        self.return_totals()
+        self.op("end")
+
+    def save(self, folder):
+        text = [f"// generated by {COMMAND}, do not edit", f"// run {self.name}"] + self.lines
+        (folder / f"{self.name}.hex").write_text("\n".join(text) + "\n")
+
+
+# runs
+
+def workload():
+    program = Program("workload")
+    program.op("timeout", 40000)
+    program.configure(posted=(2000, 40000), non_posted=(600, 4800), completion=(1000, 20000))
+    program.op("readout", ALL, 1, 4)
+    program.op("refill", ALL, 1, 10)
+    rng = random.Random(1)
+
+    for phase in range(PORTS):
+        program.label(f"permutation {phase}")
+        for ingress in range(PORTS):
+            egress = (ingress + phase) % PORTS
+            for klass, count in ((POSTED, 36), (NON_POSTED, 4), (COMPLETION, 20), (POSTED, 40)):
+                program.push(ingress, egress, klass, 8, count)
+            program.handle = rng.randrange(1 << 17)
+        program.op("wait", 40)
+        program.op("rate_begin")
+        program.op("wait_level", 12, 2000)
+        program.op("rate_end")
+
+    program.op("wait_idle", 5000)
+    program.op("figure", FIGURE_LINE_RATE, 100, AT_LEAST)
+    for egress in range(PORTS):
+        for klass in range(3):
+            program.read_shadow(credit_address(egress, klass))
+    program.finish()
+    return program
+
+
+def latency():
+    program = Program("latency")
+    program.op("timeout", 30000)
+    program.configure(posted=(200, 4000), non_posted=(0, 0), completion=(100, 0))
+    program.op("readout", ALL, 1, 2)
+    program.op("refill", ALL, 1, 4)
+    for ingress in range(PORTS):
+        for egress in range(PORTS):
+            klass = (ingress + egress) % 3
+            program.latency(ingress, egress, klass, (8, 0, 32)[klass])
+            program.op("wait_idle", 200)
+    program.op("figure", FIGURE_LATENCY, 10, AT_MOST)
+    program.finish()
+    return program
+
+
+def fairness():
+    program = Program("fairness")
+    program.op("timeout", 60000)
+
+    # weights 15 and 5 at egress 0, four weights and sizes at egress 1
+    single = {0: (15, 8), 1: (5, 8)}
+    mixed = {2: (16, 8), 3: (12, 16), 4: (8, 4), 5: (4, 32)}
+    for ingress, (weight, _) in single.items():
+        program.write(weight_address(0, ingress), weight - 1)
+    for ingress, (weight, _) in mixed.items():
+        program.write(weight_address(1, ingress), weight - 1)
+    program.configure(egresses=0b11)
+    program.op("readout", ALL, 1, 3)
+    window = 2400
+    grants = window // 2 + 200
+    for group, egress in ((single, 0), (mixed, 1)):
+        total = sum(weight / cost(size) for weight, size in group.values())
+        for ingress, (weight, size) in group.items():
+            count = int(grants * (weight / cost(size)) / total * 1.15) + 30
+            program.push(ingress, egress, POSTED, size, count)
+    program.op("wait", 60)
+    program.op("bound", 0, sum(1 << ingress for ingress in single))
+    program.op("bound", 1, sum(1 << ingress for ingress in mixed))
+    program.op("share_begin", 0)
+    program.op("share_begin", 1)
+    program.op("wait", window)
+    for group, egress in ((single, 0), (mixed, 1)):
+        weight_sum = sum(weight for weight, _ in group.values())
+        for ingress, (weight, _) in group.items():
+            program.op("share_check", egress | (ingress << 8), round(10000 * weight / weight_sum), 0)
+    program.op("bound", 0, 0)
+    program.op("bound", 1, 0)
+    program.op("wait_idle", 8000)
+
+    # several egresses: the weighted max-min shares of the reference paper
+    program.label("several egresses")
+    flows = [(6, 2, 16), (6, 3, 16), (7, 2, 16), (8, 4, 4), (9, 4, 12)]
+    for ingress, egress, weight in flows:
+        program.write(weight_address(egress, ingress), weight - 1)
+    program.configure(egresses=0b11100)
+    program.op("readout", ALL, 1, 3)
+    shares = weighted_max_min(flows)
+    model = simulate_backlogged(flows, {flow: 8 for flow in flows}, 1000)
+    window = 1200
+    for ingress, egress, weight in flows:
+        program.push(ingress, egress, POSTED, 8, int(window / 2 * float(shares[(ingress, egress, weight)]) * 1.3) + 40)
+    program.op("wait", 60)
+    program.op("bound", 4, (1 << 8) | (1 << 9))
+    program.op("share_begin", 4)
+    program.op("count_begin")
+    program.op("wait", window)
+    program.op("share_check", 4 | (8 << 8), 2500, 0)
+    program.op("share_check", 4 | (9 << 8), 7500, 0)
+    for ingress, egress, weight in flows:
+        rate = float(shares[(ingress, egress, weight)])
+        program.label(f"flow {ingress} to {egress}: max-min share {rate:.3f} of matches, "
+                      f"single-round model {model[(ingress, egress, weight)] / 1000:.3f}")
+        program.op("expect_grants", egress | ((ingress + 1) << 8), int(window / 2 * rate / 2), AT_LEAST)
+    program.op("bound", 4, 0)
+    program.finish()
+    return program
+
+
+def credit_stall():
+    program = Program("credit_stall")
+    program.op("timeout", 40000)
+    program.credits(0, POSTED, 0, 0)
+    program.credits(0, COMPLETION, 4, 0)
+    program.enable(0b1)
+    program.op("readout", ALL, 1, 2)
+    program.push(0, 0, POSTED, SIZE_MAX, 480)
+    program.push(1, 0, COMPLETION, SIZE_MAX, 4)
+    program.op("count_begin")
+    program.op("wait_grant", 0 | (2 << 8), 4, 200)
+    for stall_cycles, credits in ((80, 16), (150, 24), (260, 16), (110, 20)):
+        program.push(1, 0, COMPLETION, SIZE_MAX, credits)
+        program.label(f"stalled for {stall_cycles} cycles")
+        program.op("count_begin")
+        program.op("wait", stall_cycles)
+        program.op("expect_grants", 0 | (2 << 8), 0, EXACT)
+        program.op("count_begin")
+        program.update(0, COMPLETION, credits, 0)
+        program.op("wait_grant", 0 | (2 << 8), 1, 100)
+        program.op("bound", 0, 0b11)
+        program.op("wait_grant", 0 | (2 << 8), credits - 1, 400)
+        program.op("bound", 0, 0)
+        program.op("wait_grant", 0 | (2 << 8), credits, 100)
+    program.op("wait", 40)
+    program.update(0, COMPLETION, 200, 0)
+    program.finish()
+    return program
+
+
+def credits():
+    program = Program("credits")
+    program.op("timeout", 40000)
+    program.op("readout", ALL, 1, 3)
+
+    # exact credit counts
+    program.label("exact credits")
+    program.credits(3, POSTED, 5, 40)
+    program.enable(1 << 3)
+    program.push(0, 3, POSTED, 8, 10)
+    program.push(1, 3, POSTED, 8, 10)
+    program.op("count_begin")
+    program.op("wait", 80)
+    program.op("expect_grants", 3, 5, EXACT)
+    program.read_shadow(credit_address(3, POSTED))
+    program.update(3, POSTED, 1, 8)
+    program.op("wait", 30)
+    program.op("expect_grants", 3, 6, EXACT)
+    program.update(3, POSTED, 3, 7)
+    program.op("wait", 30)
+    program.op("expect_grants", 3, 6, EXACT)
+    program.update(3, POSTED, 0, 1)
+    program.op("wait", 30)
+    program.op("expect_grants", 3, 7, EXACT)
+    program.update(3, POSTED, 20, 200)
+    program.push(2, 3, POSTED, 0, 3)
+    program.op("wait_idle", 2000)
+    program.read_shadow(credit_address(3, POSTED))
+
+    # charge and update in the same cycle
+    program.label("charge and update together")
+    program.credits(4, POSTED, 12, 96)
+    program.credits(4, NON_POSTED, 6, 48)
+    program.credits(4, COMPLETION, 9, 80)
+    program.enable(program.enabled_mask() | (1 << 4))
+    for delay in (0, 1, 2, 3):
+        program.op("refill", 1 << 4, 1, delay)
+        for ingress in (2, 3, 4):
+            program.push(ingress, 4, POSTED, 8, 12)
+            program.push(ingress, 4, NON_POSTED, 4, 4)
+            program.push(ingress, 4, COMPLETION, 8, 6)
+        program.op("wait_idle", 3000)
+        for klass in range(3):
+            program.read_shadow(credit_address(4, klass))
+    program.op("refill", 1 << 4, 0, 0)
+
+    # saturation
+    program.label("saturation")
+    program.credits(5, POSTED, 4000, 65000)
+    program.credits(5, NON_POSTED, 10, 100)
+    program.enable(program.enabled_mask() | (1 << 5))
+    program.update(5, POSTED, 95, 0)
+    program.read(UPDATE_ERROR_BASE + 5)
+    program.update(5, POSTED, 1, 0)
+    program.update(5, POSTED, 0, 535)
+    program.read(UPDATE_ERROR_BASE + 5)
+    program.update(5, POSTED, 0, 1)
+    program.update(5, 3, 100, 100)
+    program.op("wait", 8)
+    program.read(credit_address(5, POSTED))
+    program.read(UPDATE_ERROR_BASE + 5)
+    program.update(5, NON_POSTED, 4090, 0)
+    program.op("wait", 8)
+    program.read(credit_address(5, NON_POSTED))
+    program.read(UPDATE_ERROR_BASE + 5)
+    program.write(UPDATE_ERROR_BASE + 5, 0xFFFF)
+    program.read(UPDATE_ERROR_BASE + 5)
+    program.push(6, 5, POSTED, SIZE_MAX, 3)
+    program.op("wait_idle", 2000)
+    program.read_shadow(credit_address(5, POSTED))
+
+    # infinite counters
+    program.label("infinite credits")
+    program.credits(6, POSTED, 0, 0)
+    program.credits(6, NON_POSTED, 0, 100)
+    program.credits(6, COMPLETION, 3, 0)
+    program.enable(program.enabled_mask() | (1 << 6))
+    for klass in range(3):
+        program.read(credit_address(6, klass))
+    program.push(7, 6, POSTED, 16, 40)
+    program.push(8, 6, NON_POSTED, 8, 20)
+    program.push(9, 6, COMPLETION, 4, 8)
+    program.op("count_begin")
+    program.op("wait", 200)
+    program.op("expect_grants", 6 | (8 << 8), 40, EXACT)
+    program.op("expect_grants", 6 | (9 << 8), 12, EXACT)
+    program.op("expect_grants", 6 | (10 << 8), 3, EXACT)
+    program.charged(6, NON_POSTED, 8, 12)
+    program.charged(6, COMPLETION, 4, 3)
+    program.update(6, POSTED, HEADER_MAX, DATA_MAX)
+    program.update(6, NON_POSTED, 100, 64)
+    program.update(6, COMPLETION, HEADER_MAX, 4095)
+    program.op("wait", 100)
+    program.read_shadow(credit_address(6, POSTED))
+    program.read(UPDATE_ERROR_BASE + 6)
+    program.op("expect_grants", 6 | (9 << 8), 20, EXACT)
+    program.op("expect_grants", 6 | (10 << 8), 8, EXACT)
+    program.op("wait_idle", 2000)
+    program.read_shadow(credit_address(6, NON_POSTED))
+    program.read_shadow(credit_address(6, COMPLETION))
+    program.error_counts()
+    program.finish()
+    return program
+
+
+def ordering():
+    program = Program("ordering")
+    program.op("timeout", 40000)
+    program.configure(egresses=ALL & ~((1 << 4) | (1 << 6) | (1 << 9)))
+    program.credits(4, POSTED, 0, 0)
+    program.credits(4, NON_POSTED, 2, 0)
+    program.credits(6, NON_POSTED, 1, 0)
+    program.credits(9, NON_POSTED, 1, 0)
+    program.credits(9, POSTED, 0, 0)
+    program.enable(ALL)
+    program.op("readout", ALL, 1, 3)
+
+    # read behind a write of the same pair, at every offset
+    program.label("non-posted behind posted")
+    for gap in range(12):
+        program.push(3, 2, POSTED, 8)
+        if gap:
+            program.op("wait", gap)
+        program.push(3, 2, NON_POSTED, 1)
+        program.op("wait", 24)
+    for gap in range(8):
+        program.push(3, 2, COMPLETION, 16, 3)
+        program.op("wait", gap)
+        program.push(3, 2, NON_POSTED, 0)
+        program.push(3, 2, POSTED, 4)
+        program.op("wait", 30)
+    program.op("wait_idle", 2000)
+
+    # posted passes a stalled read of the same pair
+    program.label("posted past a stalled read")
+    for _ in range(3):
+        program.push(5, 4, NON_POSTED, 1)
+        program.push(5, 4, POSTED, 8)
+    program.push(5, 4, POSTED, 8, 10)
+    program.op("count_begin")
+    program.op("wait", 120)
+    program.op("expect_grants", 4 | (6 << 8), 15, EXACT)
+    program.update(4, NON_POSTED, 5, 0)
+    program.op("wait", 40)
+    program.op("expect_grants", 4 | (6 << 8), 16, EXACT)
+    program.op("wait_idle", 2000)
+
+    # starved read queue beside a full-rate posted flow
+    program.label("starved non-posted egress")
+    program.op("count_begin")
+    program.push(7, 6, NON_POSTED, 1, 8)
+    program.push(7, 8, POSTED, 8, 420)
+    program.op("wait", 60)
+    program.op("expect_grants", 6, 1, EXACT)
+    program.op("count_begin")
+    program.op("wait", 600)
+    program.op("expect_rate", 8, 960)
+    program.op("expect_grants", 6, 0, EXACT)
+    program.update(6, NON_POSTED, 10, 0)
+    program.op("wait_idle", 3000)
+
+    # a descriptor offered against ing_full waits in the input register
+    program.label("offer against ing_full")
+    program.push(10, 9, NON_POSTED, 1, 5)
+    program.op("wait", 40)
+    program.push(10, 9, NON_POSTED, 1, force=True)
+    program.push(10, 10, POSTED, 8, 5)
+    program.op("count_begin")
+    program.op("wait", 40)
+    program.op("expect_ready", 10, 0)
+    program.op("expect_grants", 10, 0, EXACT)
+    program.op("expect_grants", 9, 0, EXACT)
+    program.update(9, NON_POSTED, 10, 0)
+    program.op("wait", 60)
+    program.op("expect_grants", 9, 5, EXACT)
+    program.op("expect_grants", 10, 5, EXACT)
+    program.op("wait_idle", 2000)
+
+    # enqueue while the head of the same queue leaves
+    program.label("enqueue during dequeue")
+    for gap in range(10):
+        program.push(11, 11, POSTED, 8, 3)
+        program.op("wait", gap)
+        program.push(11, 11, POSTED, 8, 2)
+        program.op("wait", gap % 3)
+        program.push(11, 11, COMPLETION, 8, 2)
+        program.op("wait", 26)
+    program.read(DROP_COUNT_BASE + 10)
+    program.finish()
+    return program
+
+
+def registers():
+    program = Program("registers")
+    program.op("timeout", 120000)
+    listed = register_addresses()
+
+    program.label("reset values")
+    for address, _, _ in listed:
+        program.read(address)
+
+    program.label("unlisted addresses")
+    rng = random.Random(7)
+    unlisted = unlisted_addresses()
+    sample = sorted(set(rng.sample(unlisted, 16)) | {0x00C, 0x0FF, 0x103, 0x141, 0x15C, 0x18C, 0x1AC, 0x3FF})
+    for address in sample:
+        program.write(address, 0xFFFFFFFF)
+        program.read(address)
+
+    program.label("write and read back")
+    for address, _, mask in listed:
+        if address == ENABLE_ADDRESS or mask == 0:
+            continue
+        value = rng.getrandbits(32)
+        if CREDIT_BASE <= address < ENABLE_ADDRESS and rng.random() < 0.2:
+            value &= ~0xFFF
+        program.write(address, value)
+    for address, _, mask in listed:
+        if mask:
+            program.read(address)
+    for address in (weight_address(3, 4), LIMIT_BASE + 2, credit_address(7, 1)):
+        program.write(address, 0xFFFFFFFF)
+        program.read(address)
+    program.write(credit_address(7, 2), 0)
+    program.read(credit_address(7, 2))
+
+    program.label("error counts cleared")
+    for address, _, mask in listed:
+        if not mask:
+            program.write(address, 0xFFFFFFFF)
+    for address, _, mask in listed:
+        if not mask:
+            program.read(address)
+
+    program.label("enable and credits")
+    for value in (0xA5A, 0x5A5, 0x801):
+        program.enable(value)
+        program.read(ENABLE_ADDRESS)
+    program.read(credit_address(11, 0))
+    program.write(credit_address(11, 0), credit_word(7, 70))
+    program.read(credit_address(11, 0))
+    program.write(credit_address(0, 1), credit_word(9, 90))
+    program.read(credit_address(0, 1))
+    program.enable(0)
+
+    program.label("error counts cleared by a write")
+    program.configure(egresses=0b111, posted=(100, 1000), non_posted=(50, 500), completion=(0, 0))
+    program.push(4, 1, 3, 8, 2)
+    program.push(5, 13, POSTED, 8)
+    program.op("wait_sent", 200)
+    program.readout_pulse(1 << 2, errors=[2])
+    program.readout_pulse(1 << 2, errors=[2])
+    program.update(1, POSTED, 4000, 0)
+    program.op("wait_idle", 500)
+    program.error_counts()
+    for port in (4, 5):
+        program.write(DROP_COUNT_BASE + port, 1)
+        program.read(DROP_COUNT_BASE + port)
+    program.write(READOUT_ERROR_BASE + 2, 0)
+    program.read(READOUT_ERROR_BASE + 2)
+    program.write(UPDATE_ERROR_BASE + 1, 0x12345678)
+    program.read(UPDATE_ERROR_BASE + 1)
+
+    program.label("writes during traffic")
+    program.op("readout", ALL, 1, 3)
+    program.push(6, 0, POSTED, 8, 40)
+    program.push(7, 0, POSTED, 8, 40)
+    program.op("wait", 30)
+    program.write(weight_address(0, 6), 11)
+    program.write(LIMIT_BASE + 0, 1)
+    program.read(weight_address(0, 6))
+    program.read(LIMIT_BASE + 0)
+    program.write(credit_address(0, POSTED), credit_word(1, 1))
+    program.read_shadow(credit_address(0, POSTED))
+    program.op("wait_idle", 3000)
+    program.finish()
+    return program
+
+
+def resets():
+    program = Program("resets")
+    program.op("timeout", 60000)
+    rng = random.Random(3)
+
+    used = (0, 3, 7, 11)
+
+    def traffic(count):
+        if not program.block.enabled[used[0]]:
+            program.configure(egresses=sum(1 << egress for egress in used),
+                              posted=(24, 200), non_posted=(8, 0), completion=(0, 0))
+        program.op("readout", ALL, 1, 5)
+        program.op("refill", ALL, 1, 8)
+        for ingress in range(PORTS):
+            for _ in range(count):
+                program.push(ingress, rng.choice(used), rng.choice((POSTED, POSTED, NON_POSTED, COMPLETION)),
+                             rng.choice((1, 8, 16)))
+
+    program.label("core reset in mid-traffic")
+    traffic(30)
+    program.op("wait", 70)
+    program.op("reset_offer", 1)
+    program.core_reset(12, offer=True)
+    program.op("reset_offer", 0)
+    program.read(ENABLE_ADDRESS)
+    program.op("wait_idle", 400)
+    for port in range(PORTS):
+        program.read(DROP_COUNT_BASE + port)
+    for egress in used:
+        program.read(READOUT_ERROR_BASE + egress)
+        program.read(UPDATE_ERROR_BASE + egress)
+    for egress in (0, 5, 11):
+        program.read(credit_address(egress, POSTED))
+    program.read(LIMIT_BASE + 3)
+    program.return_totals()
+
+    program.label("register port reset alone")
+    traffic(20)
+    program.op("wait", 50)
+    for delay, address, data in ((0, weight_address(0, 0), 9), (1, weight_address(2, 5), 3),
+                                 (2, LIMIT_BASE + 4, 2), (3, weight_address(11, 11), 12),
+                                 (5, LIMIT_BASE + 7, 5)):
+        program.push(11, 11, POSTED, 8, 60)
+        program.op("count_begin")
+        program.op("reg_reset", address, data, delay | (program.block.read(address) << 8))
+        program.op("expect_grants", 11, 20, AT_LEAST)
+        program.write(address, data)
+        program.block.write(address, data)
+        program.read(address)
+    program.read(ENABLE_ADDRESS)
+    program.op("wait_idle", 3000)
+
+    program.label("core reset during a register access")
+    traffic(20)
+    program.op("wait", 40)
+    program.op("core_reset", 20, 1, 1)
+    program.op("write", weight_address(1, 1), 5)
+    program.block.reset()
+    program.op("read_either", weight_address(1, 1), 0, 5)
+    program.write(weight_address(1, 1), 6)
+    program.read(weight_address(1, 1))
+
+    program.label("register access while the core is in reset")
+    program.op("core_reset", 60, 0, 1)
+    program.op("wait", 6)
+    program.block.reset()
+    program.write(LIMIT_BASE + 3, 2)
+    program.read(LIMIT_BASE + 3)
+    program.read(ENABLE_ADDRESS)
+    program.op("wait", 80)
+
+    program.label("traffic after the resets")
+    traffic(20)
+    program.op("wait_idle", 4000)
+    for egress in used:
+        program.read(READOUT_ERROR_BASE + egress)
+        program.read(UPDATE_ERROR_BASE + egress)
+    program.finish()
+    return program
+
+
+def link_down():
+    program = Program("link_down")
+    program.op("timeout", 40000)
+    rng = random.Random(5)
+    program.configure(posted=(32, 400), non_posted=(16, 0), completion=(16, 0))
+    program.op("readout", ALL, 1, 4)
+    program.op("refill", ALL, 1, 10)
+
+    def traffic(count):
+        for ingress in range(PORTS):
+            for _ in range(count):
+                program.push(ingress, rng.randrange(PORTS), rng.choice((POSTED, NON_POSTED, COMPLETION)),
+                             rng.choice((2, 8, 16)))
+
+    program.label("egress 3 goes down in mid-traffic")
+    for ingress, egress in ((9, 0), (10, 6), (11, 11)):
+        program.write(weight_address(egress, ingress), 15)
+    traffic(80)
+    for ingress, egress in ((9, 0), (10, 6), (11, 11)):
+        program.push(ingress, egress, POSTED, 8, 160)
+    program.op("wait", 100)
+    program.enable(ALL & ~(1 << 3))
+    program.op("count_begin")
+    program.readout_pulse(1 << 3)
+    program.readout_pulse(1 << 3)
+    program.op("update", 3 | (POSTED << 8), 5, 40)
+    program.op("update", 3 | (NON_POSTED << 8), 4095, 65535)
+    program.op("wait", 150)
+    program.op("expect_grants", 3, 0, EXACT)
+    for egress in (0, 6, 11):
+        program.op("expect_grants", egress, 10, AT_LEAST)
+    program.read(READOUT_ERROR_BASE + 3)
+    program.read(UPDATE_ERROR_BASE + 3)
+    for klass in range(3):
+        program.read_shadow(credit_address(3, klass))
+
+    program.label("fresh credits and link up")
+    for klass, pair in ((POSTED, (20, 160)), (NON_POSTED, (6, 48)), (COMPLETION, (10, 0))):
+        program.op("write", credit_address(3, klass), credit_word(*pair))
+    for klass in range(3):
+        program.read_shadow(credit_address(3, klass))
+    program.op("write", ENABLE_ADDRESS, ALL)
+    traffic(30)
+    program.op("count_begin")
+    program.op("wait", 150)
+    program.op("expect_grants", 3, 5, AT_LEAST)
+
+    program.label("down and up again at once")
+    program.op("write", ENABLE_ADDRESS, ALL & ~(1 << 5))
+    program.op("write", ENABLE_ADDRESS, ALL)
+    program.op("write", ENABLE_ADDRESS, ALL & ~((1 << 7) | (1 << 8)))
+    program.op("wait", 30)
+    program.op("write", ENABLE_ADDRESS, ALL)
+    program.op("write", credit_address(7, POSTED), credit_word(1, 1))
+    program.op("wait_idle", 6000)
+    for port in range(PORTS):
+        program.read_shadow(DROP_COUNT_BASE + port)
+    program.read(READOUT_ERROR_BASE + 5)
+    program.read(UPDATE_ERROR_BASE + 7)
+    program.finish()
+    return program
+
+
+def errors():
+    program = Program("errors")
+    program.op("timeout", 40000)
+    program.configure(egresses=ALL & ~(1 << 4))
+    program.credits(4, POSTED, 4090, 65530)
+    program.credits(4, NON_POSTED, 0, 0)
+    program.credits(4, COMPLETION, 0, 0)
+    program.enable(ALL)
+    program.op("readout", ALL, 1, 3)
+
+    program.label("dropped descriptors")
+    program.push(0, 1, 3, 8, 3)
+    program.push_value(0, descriptor(13, 3, 300, 77))
+    for egress in (12, 13, 14, 15):
+        program.push(0, egress, POSTED, 8)
+    for size in (257, 300, 511):
+        program.push(0, 2, NON_POSTED, size)
+    program.push(0, 2, COMPLETION, 256)
+    program.push(0, 2, POSTED, 0)
+
+    program.label("drop returns back to back")
+    for index in range(12):
+        program.push(1, 12 + index % 4, index % 3, index * 40 % 512)
+    program.label("drops among read-out returns")
+    for index in range(40):
+        if index % 3 == 0:
+            program.push(2, 14, COMPLETION, 3)
+        else:
+            program.push(2, (0, 1, 2, 3, 5, 6, 7, 8, 10, 11)[index % 10], POSTED, 2)
+    program.op("wait_sent", 1000)
+
+    program.label("disabled egress")
+    program.op("wait_idle", 2000)
+    program.enable(ALL & ~(1 << 9))
+    program.push(3, 9, POSTED, 8, 4)
+    program.push(3, 9, NON_POSTED, 8)
+    program.push(3, 10, POSTED, 8, 2)
+    program.op("wait_sent", 1000)
+
+    program.label("excess update and stray read-out")
+    program.update(4, POSTED, 10, 0)
+    program.update(4, POSTED, 0, 10)
+    program.update(4, POSTED, 5, 0)
+    program.update(9, POSTED, 4095, 65535)
+    program.op("wait_idle", 2000)
+    program.readout_pulse(1 << 7, errors=[7])
+    program.readout_pulse((1 << 7) | (1 << 8), errors=[7, 8])
+    program.readout_pulse(1 << 9)
+    program.op("wait", 10)
+    program.error_counts()
+
+    program.label("counts cleared")
+    program.write(DROP_COUNT_BASE + 0, 0)
+    program.write(UPDATE_ERROR_BASE + 4, 0)
+    program.write(READOUT_ERROR_BASE + 7, 0)
+    for address in (DROP_COUNT_BASE, DROP_COUNT_BASE + 1, UPDATE_ERROR_BASE + 4, READOUT_ERROR_BASE + 7,
+                    READOUT_ERROR_BASE + 8):
+        program.read(address)
+    program.finish()
+    return program
+
+
+def readout():
+    program = Program("readout")
+    program.op("timeout", 40000)
+    program.configure(posted=(0, 0), non_posted=(0, 0), completion=(0, 0))
+    program.op("attribute", 1)
+
+    program.label("read-out limits 1 to 8")
+    for egress in range(PORTS):
+        program.write(LIMIT_BASE + egress, egress % 8)
+    program.op("readout", ALL, 0, 0)
+    for ingress in range(PORTS):
+        program.push(ingress, ingress, POSTED, ingress + 1, 10)
+    program.op("count_begin")
+    program.op("wait", 120)
+    for egress in range(PORTS):
+        program.op("expect_grants", egress, egress % 8 + 1, EXACT)
+    program.readout_pulse(ALL)
+    program.op("wait", 40)
+    for egress in range(PORTS):
+        program.op("expect_grants", egress, egress % 8 + 2, EXACT)
+    program.op("readout", ALL, 1, 2)
+    program.op("wait_idle", 2000)
+
+    program.label("twelve read-outs of one ingress at once")
+    for egress in range(PORTS):
+        program.write(LIMIT_BASE + egress, 7)
+    program.op("readout", ALL, 0, 0)
+    for egress in range(PORTS):
+        program.push(0, egress, egress % 3, egress + 1)
+    program.op("count_begin")
+    program.op("wait", 60)
+    for egress in range(PORTS):
+        program.op("expect_grants", egress, 1, EXACT)
+    program.readout_pulse(ALL)
+    program.op("wait", 30)
+    for egress in range(PORTS):
+        for index in range(8):
+            program.push(0, egress, POSTED, 129 + egress + 16 * index)
+    program.op("count_begin")
+    program.op("wait", 280)
+    for egress in range(PORTS):
+        program.op("expect_grants", egress, 8, EXACT)
+    for _ in range(8):
+        program.readout_pulse(ALL)
+    program.op("wait", 60)
+    program.op("readout", ALL, 1, 1)
+    program.op("wait_idle", 2000)
+
+    program.label("limit lowered below the outstanding count")
+    program.op("readout", ALL, 0, 0)
+    program.push(4, 2, POSTED, 3, 12)
+    program.op("count_begin")
+    program.op("wait", 80)
+    program.op("expect_grants", 2, 8, EXACT)
+    program.write(LIMIT_BASE + 2, 0)
+    for _ in range(3):
+        program.readout_pulse(1 << 2)
+    program.op("wait", 40)
+    program.op("expect_grants", 2, 8, EXACT)
+    for _ in range(5):
+        program.readout_pulse(1 << 2)
+    program.op("wait", 40)
+    program.op("expect_grants", 2, 9, EXACT)
+    program.readout_pulse(1 << 2)
+    program.op("wait", 40)
+    program.op("expect_grants", 2, 10, EXACT)
+    program.write(LIMIT_BASE + 2, 3)
+    program.op("readout", ALL, 1, 1)
+    program.op("wait_idle", 2000)
+    program.finish()
+    return program
+
+
+def matching():
+    program = Program("matching")
+    program.op("timeout", 40000)
+    rng = random.Random(11)
+    program.configure()
+    program.op("readout", ALL, 1, 4)
+
+    program.label("uniform random destinations")
+    for ingress in range(PORTS):
+        for _ in range(220):
+            program.push(ingress, rng.randrange(PORTS), POSTED, 8)
+    program.op("wait", 60)
+    program.op("match_begin")
+    program.op("wait", 400)
+    program.op("match_end", FIGURE_MATCHED_UNIFORM)
+    program.op("figure", FIGURE_MATCHED_UNIFORM, 0, 0)
+    program.op("wait_idle", 6000)
+
+    program.label("one hot ingress")
+    for egress in range(PORTS):
+        program.write(weight_address(egress, 0), 15)
+    for index in range(260):
+        program.push(0, index % PORTS, POSTED, 8)
+    for ingress in range(1, PORTS):
+        for _ in range(160):
+            program.push(ingress, rng.randrange(PORTS), POSTED, 8)
+    program.op("wait", 60)
+    program.op("match_begin")
+    program.op("wait", 400)
+    program.op("match_end", FIGURE_MATCHED_HOT)
+    program.op("figure", FIGURE_MATCHED_HOT, 0, 0)
+    program.op("wait_idle", 6000)
+    for egress in range(PORTS):
+        program.write(weight_address(egress, 0), 0)
+
+    program.label("three flows")
+    for _ in range(160):
+        program.push(0, 0, POSTED, 8)
+        program.push(0, 1, POSTED, 8)
+        program.push(1, 1, POSTED, 16)
+    program.op("wait", 40)
+    for ingress, egress in ((0, 0), (0, 1), (1, 1)):
+        program.op("starve", egress | (ingress << 8), 1)
+    program.op("wait", 400)
+    program.op("starve", 0, 0)
+    program.op("figure", FIGURE_GRANT_GAP, 64, AT_MOST)
+    program.op("wait_idle", 4000)
+    program.finish()
+    return program
+
+
+RUNS = [workload, latency, fairness, credit_stall, credits, ordering, registers, resets, link_down, errors,
+        readout, matching]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", default="tests/cases")
+    arguments = parser.parse_args()
+    folder = Path(arguments.output)
+    folder.mkdir(parents=True, exist_ok=True)
+    for run in RUNS:
+        run().save(folder)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,345 @@
+from dataclasses import dataclass, field
+from fractions import Fraction
+
+PORTS = 12
+QUEUES = 24
+QUEUE_DEPTH = 4
+CLASSES = 3
+RESERVED_CLASS = 3
+POSTED, NON_POSTED, COMPLETION = 0, 1, 2
+
+HEADER_MAX = (1 << 12) - 1
+DATA_MAX = (1 << 16) - 1
+COUNT_MAX = (1 << 16) - 1
+SIZE_MAX = 256
+LIMIT_MAX = 8
+
+FAIRNESS_BOUND = 520
+LINE_RATE_GB_PER_S = 59.0
+DATA_CREDIT_BYTES = 16
+HEADER_BYTES = 16
+
+WEIGHT_BASE = 0x000
+CREDIT_BASE = 0x100
+ENABLE_ADDRESS = 0x140
+LIMIT_BASE = 0x150
+DROP_COUNT_BASE = 0x180
+UPDATE_ERROR_BASE = 0x190
+READOUT_ERROR_BASE = 0x1A0
+ADDRESS_SPACE = 1 << 10
+
+
+# descriptors
+
+def descriptor(egress, klass, size, handle=0):
+    return ((handle & 0x1FFFF) << 15) | ((size & 0x1FF) << 6) | ((klass & 3) << 4) | (egress & 0xF)
+
+
+@dataclass(frozen=True)
+class Fields:
+    egress: int
+    klass: int
+    size: int
+    handle: int
+
+
+def fields(value):
+    return Fields(value & 0xF, (value >> 4) & 3, (value >> 6) & 0x1FF, (value >> 15) & 0x1FFFF)
+
+
+def queue_index(egress, klass):
+    return egress + PORTS if klass == NON_POSTED else egress
+
+
+def cost(size):
+    return 1 + size
+
+
+def tlp_bytes(size):
+    return size * DATA_CREDIT_BYTES + HEADER_BYTES
+
+
+def drop_reason(value, enabled):
+    """None when the descriptor is queued, else the reason it is dropped."""
+    item = fields(value)
+    if item.klass == RESERVED_CLASS:
+        return "class"
+    if item.egress >= PORTS:
+        return "egress"
+    if item.size > SIZE_MAX:
+        return "size"
+    if not enabled[item.egress]:
+        return "disabled"
+    return None
+
+
+def returns_credit(value):
+    return fields(value).klass != RESERVED_CLASS
+
+
+# credit counters
+
+@dataclass
+class CreditCounter:
+    maximum: int
+    value: int = 0
+    infinite: bool = False
+
+    def load(self, value):
+        self.value = value
+        self.infinite = value == 0
+
+    def sufficient(self, amount):
+        return self.infinite or self.value >= amount
+
+    def charge(self, amount):
+        if not self.infinite:
+            if self.value < amount:
+                raise ValueError("charge without credit")
+            self.value -= amount
+
+    def update(self, amount):
+        """Adds an UpdateFC increment and returns True on saturation."""
+        if self.infinite:
+            return False
+        if self.value + amount > self.maximum:
+            self.value = self.maximum
+            return True
+        self.value += amount
+        return False
+
+
+@dataclass
+class ClassCredits:
+    header: CreditCounter = field(default_factory=lambda: CreditCounter(HEADER_MAX))
+    data: CreditCounter = field(default_factory=lambda: CreditCounter(DATA_MAX))
+
+    def register_value(self):
+        return (self.header.value
+                | (self.data.value << 12)
+                | (int(self.header.infinite) << 28)
+                | (int(self.data.infinite) << 29))
+
+
+# register map and block state
+
+class Block:
+    """Transaction-level state of the whole block."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.weights = [[0] * PORTS for _ in range(PORTS)]
+        self.credits = [[ClassCredits() for _ in range(CLASSES)] for _ in range(PORTS)]
+        self.enabled = [False] * PORTS
+        self.limits = [LIMIT_MAX - 1] * PORTS
+        self.drop_counts = [0] * PORTS
+        self.update_errors = [0] * PORTS
+        self.readout_errors = [0] * PORTS
+        self.returns = [[[0, 0] for _ in range(CLASSES)] for _ in range(PORTS)]
+
+    # register port
+
+    def write(self, address, data):
+        data &= 0xFFFFFFFF
+        if address < CREDIT_BASE:
+            egress, ingress = divmod(address, 16)
+            if egress < PORTS and ingress < PORTS:
+                self.weights[egress][ingress] = data & 0xF
+        elif address < ENABLE_ADDRESS:
+            egress, klass = divmod(address - CREDIT_BASE, 4)
+            if egress < PORTS and klass < CLASSES and not self.enabled[egress]:
+                self.credits[egress][klass].header.load(data & HEADER_MAX)
+                self.credits[egress][klass].data.load((data >> 12) & DATA_MAX)
+        elif address == ENABLE_ADDRESS:
+            self.enabled = [bool((data >> egress) & 1) for egress in range(PORTS)]
+        elif LIMIT_BASE <= address < LIMIT_BASE + PORTS:
+            self.limits[address - LIMIT_BASE] = data & 7
+        elif DROP_COUNT_BASE <= address < DROP_COUNT_BASE + PORTS:
+            self.drop_counts[address - DROP_COUNT_BASE] = 0
+        elif UPDATE_ERROR_BASE <= address < UPDATE_ERROR_BASE + PORTS:
+            self.update_errors[address - UPDATE_ERROR_BASE] = 0
+        elif READOUT_ERROR_BASE <= address < READOUT_ERROR_BASE + PORTS:
+            self.readout_errors[address - READOUT_ERROR_BASE] = 0
+
+    def read(self, address):
+        if address < CREDIT_BASE:
+            egress, ingress = divmod(address, 16)
+            if egress < PORTS and ingress < PORTS:
+                return self.weights[egress][ingress]
+            return 0
+        if address < ENABLE_ADDRESS:
+            egress, klass = divmod(address - CREDIT_BASE, 4)
+            if egress < PORTS and klass < CLASSES:
+                return self.credits[egress][klass].register_value()
+            return 0
+        if address == ENABLE_ADDRESS:
+            return sum(1 << egress for egress in range(PORTS) if self.enabled[egress])
+        if LIMIT_BASE <= address < LIMIT_BASE + PORTS:
+            return self.limits[address - LIMIT_BASE]
+        if DROP_COUNT_BASE <= address < DROP_COUNT_BASE + PORTS:
+            return self.drop_counts[address - DROP_COUNT_BASE]
+        if UPDATE_ERROR_BASE <= address < UPDATE_ERROR_BASE + PORTS:
+            return self.update_errors[address - UPDATE_ERROR_BASE]
+        if READOUT_ERROR_BASE <= address < READOUT_ERROR_BASE + PORTS:
+            return self.readout_errors[address - READOUT_ERROR_BASE]
+        return 0
+
+    def weight(self, egress, ingress):
+        return self.weights[egress][ingress] + 1
+
+    def limit(self, egress):
+        return self.limits[egress] + 1
+
+    # traffic
+
+    def take(self, ingress, value):
+        """A descriptor taken at an ingress port. Returns the drop reason or None."""
+        reason = drop_reason(value, self.enabled)
+        item = fields(value)
+        if reason is not None:
+            self.drop_counts[ingress] = min(COUNT_MAX, self.drop_counts[ingress] + 1)
+        if returns_credit(value):
+            total = self.returns[ingress][item.klass]
+            total[0] += 1
+            total[1] += item.size
+        return reason
+
+    def grant(self, egress, value):
+        item = fields(value)
+        credits = self.credits[egress][item.klass]
+        credits.header.charge(1)
+        credits.data.charge(item.size)
+
+    def update(self, egress, klass, header, data):
+        if klass >= CLASSES or not self.enabled[egress]:
+            return
+        credits = self.credits[egress][klass]
+        saturated = credits.header.update(header)
+        saturated = credits.data.update(data) or saturated
+        if saturated:
+            self.update_errors[egress] = min(COUNT_MAX, self.update_errors[egress] + 1)
+
+    def readout_error(self, egress):
+        if self.enabled[egress]:
+            self.readout_errors[egress] = min(COUNT_MAX, self.readout_errors[egress] + 1)
+
+
+def register_addresses():
+    """Every listed register with its reset value and writable bits."""
+    rows = []
+    for egress in range(PORTS):
+        for ingress in range(PORTS):
+            rows.append((WEIGHT_BASE + 16 * egress + ingress, 0, 0xF))
+    for egress in range(PORTS):
+        for klass in range(CLASSES):
+            rows.append((CREDIT_BASE + 4 * egress + klass, 0, 0x0FFFFFFF))
+    rows.append((ENABLE_ADDRESS, 0, 0xFFF))
+    for egress in range(PORTS):
+        rows.append((LIMIT_BASE + egress, 7, 0x7))
+    for port in range(PORTS):
+        rows.append((DROP_COUNT_BASE + port, 0, 0))
+        rows.append((UPDATE_ERROR_BASE + port, 0, 0))
+        rows.append((READOUT_ERROR_BASE + port, 0, 0))
+    return rows
+
+
+def unlisted_addresses():
+    listed = {row[0] for row in register_addresses()}
+    return [address for address in range(ADDRESS_SPACE) if address not in listed]
+
+
+# weighted max-min fair shares
+
+def weighted_max_min(flows, capacity=1.0):
+    """Weighted max-min fair rates of flows (ingress, egress, weight) by
+    progressive filling. Every ingress and egress carries at most `capacity`
+    TLPs per match, as in the weighted max-min fair scheduling of the
+    reference paper on input-queued crossbars (section 3)."""
+    rate = {flow: Fraction(0) for flow in flows}
+    frozen = set()
+    capacity = Fraction(capacity)
+    while len(frozen) < len(flows):
+        active = [flow for flow in flows if flow not in frozen]
+        limits = []
+        for port_side in (0, 1):
+            for port in {flow[port_side] for flow in active}:
+                members = [flow for flow in flows if flow[port_side] == port]
+                used = sum(rate[flow] for flow in members)
+                growth = sum(Fraction(flow[2]) for flow in members if flow not in frozen)
+                if growth:
+                    limits.append(((capacity - used) / growth, port_side, port))
+        step = min(limit[0] for limit in limits)
+        for flow in active:
+            rate[flow] += step * flow[2]
+        for limit in limits:
+            if limit[0] == step:
+                for flow in active:
+                    if flow[limit[1]] == limit[2]:
+                        frozen.add(flow)
+    return rate
+
+
+# match-level scheduler
+
+class Scheduler:
+    """One grant-accept round per match with the refusal mask, following the
+    scheduling rules of the interface description. Service is kept in exact
+    fractions, which is what the remainders of the hardware give in the long
+    run. Used to estimate shares and matched fractions."""
+
+    def __init__(self, weights):
+        self.weights = weights
+        self.tag = {}
+        self.virtual_time = [Fraction(0)] * PORTS
+        self.masked = set()
+        self.rotation = 0
+
+    def match(self, backlog):
+        """backlog maps (ingress, egress) to the cost of its head TLP."""
+        for (ingress, egress) in list(backlog):
+            key = (ingress, egress)
+            self.tag[key] = max(self.tag.get(key, Fraction(0)), self.virtual_time[egress])
+        grants = {}
+        for egress in range(PORTS):
+            candidates = [ingress for (ingress, port) in backlog
+                          if port == egress and (ingress, egress) not in self.masked]
+            if not candidates:
+                continue
+            order = sorted(candidates, key=lambda ingress: (
+                self.tag[(ingress, egress)], (ingress - self.rotation) % PORTS))
+            grants.setdefault(order[0], []).append(egress)
+        self.masked = set()
+        accepted = []
+        for ingress, egresses in grants.items():
+            order = sorted(egresses, key=lambda egress: (
+                -(self.virtual_time[egress] - self.tag[(ingress, egress)]),
+                (egress - self.rotation) % PORTS))
+            winner = order[0]
+            accepted.append((ingress, winner))
+            for egress in order[1:]:
+                self.masked.add((ingress, egress))
+        for ingress, egress in accepted:
+            key = (ingress, egress)
+            served = self.tag[key]
+            self.virtual_time[egress] = max(self.virtual_time[egress], served)
+            self.tag[key] = served + Fraction(backlog[key], self.weights[egress][ingress])
+        self.rotation = (self.rotation + 1) % PORTS
+        return accepted
+
+
+def simulate_backlogged(flows, sizes, matches):
+    """Grants per flow when every flow stays backlogged for `matches` matches.
+    flows: (ingress, egress, weight); sizes: size per flow."""
+    weights = [[1] * PORTS for _ in range(PORTS)]
+    for ingress, egress, weight in flows:
+        weights[egress][ingress] = weight
+    scheduler = Scheduler(weights)
+    backlog = {(flow[0], flow[1]): cost(sizes[flow]) for flow in flows}
+    granted = {flow: 0 for flow in flows}
+    lookup = {(flow[0], flow[1]): flow for flow in flows}
+    for _ in range(matches):
+        for key in scheduler.match(backlog):
+            granted[lookup[key]] += 1
+    return granted
