@@ -226,6 +226,14 @@ match, and the ingress port prefers that egress's next grant over any egress
 it has not declined, so no egress is refused for ever. The two queues of one
 pair take turns when both are eligible.
 
+One grant-accept round is made per match, so a match is not always maximal.
+With every queue backlogged, 128-byte TLPs and destinations drawn uniformly at
+random, at least 65% of the egresses are granted in each match on average.
+With one ingress port at weight 16 to every egress and the others uniform,
+at least 45% are. Traffic that admits a full matching (a permutation, a
+single flow, or many ingress ports to one egress) is matched in full at every
+match.
+
 Register port
 -------------
 
