@@ -51,7 +51,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=latency",

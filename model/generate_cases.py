@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import random
 from pathlib import Path
 
@@ -19,7 +20,8 @@ OPS = {name: code for code, name in enumerate([
     "core_reset", "reg_reset", "count_begin", "expect_grants", "rate_begin", "rate_end",
     "match_begin", "match_end", "bound", "share_begin", "share_check", "starve", "latency",
     "figure", "return_total", "attribute", "expect_rate", "timeout", "reset_offer",
-    "expect_ready", "wait_grant",
+    "expect_ready", "wait_grant", "reg_align", "expect_gap", "wait_reg", "update_probe", "probe_window",
+    "parity",
 ])}
 
 FIGURE_LINE_RATE = 0
@@ -28,6 +30,9 @@ FIGURE_MATCHED_UNIFORM = 2
 FIGURE_MATCHED_HOT = 3
 FIGURE_GRANT_GAP = 4
 AT_LEAST = 1
+SHARE_TOLERANCE = 0.06
+MAX_MIN_FLOOR = 0.8
+UNIFORM_MATCHED_FLOOR = 65
 AT_MOST = 2
 EXACT = 0
 
@@ -61,9 +66,9 @@ class Program:
 
     # register port
 
-    def write(self, address, data):
+    def write(self, address, data, background=False):
         self.block.write(address, data)
-        self.op("write", address, data)
+        self.op("write", address, data, int(background))
 
     def read(self, address, mask=0xFFFFFFFF):
         self.op("read", address, self.block.read(address), mask)
@@ -74,8 +79,8 @@ class Program:
     def credits(self, egress, klass, header, data):
         self.write(credit_address(egress, klass), credit_word(header, data))
 
-    def enable(self, mask):
-        self.write(ENABLE_ADDRESS, mask)
+    def enable(self, mask, background=False):
+        self.write(ENABLE_ADDRESS, mask, background)
 
     def configure(self, egresses=ALL, posted=(0, 0), non_posted=(0, 0), completion=(0, 0)):
         for egress in range(PORTS):
@@ -89,12 +94,16 @@ class Program:
 
     # traffic
 
-    def push(self, ingress, egress, klass=POSTED, size=8, count=1, force=False, probe=False):
+    def push(self, ingress, egress, klass=POSTED, size=8, count=1, force=False, probe=False, dropped=False,
+             during_disable=False):
         value = descriptor(egress, klass, size, self.handle)
         for offset in range(count):
             self.block.take(ingress, value + (offset << 15))
+            if dropped:
+                self.block.drop_counts[ingress] += 1
         self.handle = (self.handle + count) & 0x1FFFF
-        self.op("push", ingress, value, count | (int(force) << 16) | (int(probe) << 17))
+        flags = (int(force) << 16) | (int(probe) << 17) | (int(dropped) << 18) | (int(during_disable) << 19)
+        self.op("push", ingress, value, count | flags)
         return value
 
     def push_value(self, ingress, value):
@@ -111,9 +120,9 @@ class Program:
         for _ in range(count):
             self.block.grant(egress, descriptor(egress, klass, size))
 
-    def update(self, egress, klass, header, data):
+    def update(self, egress, klass, header, data, probe=False):
         self.block.update(egress, klass, header, data)
-        self.op("update", egress | (klass << 8), header, data)
+        self.op("update_probe" if probe else "update", egress | (klass << 8), header, data)
 
     def readout_pulse(self, mask, errors=()):
         for egress in errors:
@@ -192,8 +201,66 @@ def latency():
             program.latency(ingress, egress, klass, (8, 0, 32)[klass])
             program.op("wait_idle", 200)
     program.op("figure", FIGURE_LATENCY, 10, AT_MOST)
+
+    program.op("readout", ALL, 1, 1)
+    head_load_counts_pop(program)
+    refill_from_write_buffer(program)
+    non_posted_streams(program)
     program.finish()
     return program
+
+
+def head_load_counts_pop(program):
+    program.label("model counterexample head_load_counts_pop")
+    for index, (offset, parity) in enumerate((offset, parity) for offset in range(3, 9) for parity in (0, 1)):
+        ingress = index % PORTS
+        egress = (5 * index + 3) % PORTS
+        column = egress | ((ingress + 1) << 8)
+        program.op("parity", parity)
+        program.op("count_begin")
+        program.push(ingress, egress, NON_POSTED, 8, 2)
+        program.op("wait", offset)
+        program.push(ingress, egress, NON_POSTED, 8)
+        program.op("wait", 24)
+        program.op("expect_grants", column, 3, EXACT)
+    program.op("wait_idle", 400)
+
+
+def refill_from_write_buffer(program):
+    program.label("model counterexample refill_from_write_buffer")
+    for index in range(2 * PORTS):
+        ingress = index % PORTS
+        egress = (ingress + 3 + index // PORTS) % PORTS
+        other = (egress + 5) % PORTS
+        klass = NON_POSTED if index % 2 else POSTED
+        column = egress | ((ingress + 1) << 8)
+        program.op("parity", index // PORTS)
+        program.op("count_begin")
+        program.op("wait", 1)
+        program.push(ingress, egress, klass, 8)
+        program.push(ingress, other, COMPLETION, 4)
+        program.push(ingress, egress, klass, 8)
+        program.op("wait", 4)
+        program.push(ingress, egress, klass, 8, 2)
+        program.op("wait", 30)
+        program.op("expect_grants", column, 4, EXACT)
+        program.op("expect_grants", other | ((ingress + 1) << 8), 1, EXACT)
+        program.op("expect_gap", column, 1, 2)
+    program.op("wait_idle", 400)
+
+
+def non_posted_streams(program):
+    program.label("non-posted streams on every pair, one grant per match")
+    for phase in range(PORTS):
+        program.op("count_begin")
+        for ingress in range(PORTS):
+            program.push(ingress, (ingress + phase) % PORTS, NON_POSTED, 8, 8)
+        program.op("wait", 40)
+        for ingress in range(PORTS):
+            column = ((ingress + phase) % PORTS) | ((ingress + 1) << 8)
+            program.op("expect_grants", column, 8, EXACT)
+            program.op("expect_gap", column, 0, 2)
+    program.op("wait_idle", 400)
 
 
 def fairness():
@@ -249,12 +316,25 @@ def fairness():
     program.op("wait", window)
     program.op("share_check", 4 | (8 << 8), 2500, 0)
     program.op("share_check", 4 | (9 << 8), 7500, 0)
+    # grants per match against the single-round model, which follows the same grant, accept and mask rules
+    # but breaks ties in its own order
     for ingress, egress, weight in flows:
         rate = float(shares[(ingress, egress, weight)])
+        expected = model[(ingress, egress, weight)] / 1000
         program.label(f"flow {ingress} to {egress}: max-min share {rate:.3f} of matches, "
-                      f"single-round model {model[(ingress, egress, weight)] / 1000:.3f}")
-        program.op("expect_grants", egress | ((ingress + 1) << 8), int(window / 2 * rate / 2), AT_LEAST)
+                      f"single-round model {expected:.3f}")
+        column = egress | ((ingress + 1) << 8)
+        floor = expected - SHARE_TOLERANCE
+        if (ingress, egress) in ((6, 2), (6, 3), (7, 2)):
+            floor = max(floor, MAX_MIN_FLOOR * rate)
+        program.op("expect_grants", column, math.ceil(window / 2 * floor), AT_LEAST)
+        program.op("expect_grants", column, int(window / 2 * (expected + SHARE_TOLERANCE)) + 1, AT_MOST)
     program.op("bound", 4, 0)
+    program.op("wait_idle", 8000)
+    weight_bits(program)
+    tags_after_weight_write(program)
+    every_pair_bound(program)
+    restart_at_enable(program)
     program.finish()
     return program
 
@@ -389,9 +469,38 @@ def credits():
     program.op("wait_idle", 2000)
     program.read_shadow(credit_address(6, NON_POSTED))
     program.read_shadow(credit_address(6, COMPLETION))
+    update_timing(program)
     program.error_counts()
     program.finish()
     return program
+
+
+def update_timing(program):
+    # the update in cycle k gates grant cycle k+3, whose grant register, accept, SRAM read and gnt_ register
+    # take four more edges, so gnt_valid follows in cycle k+7, or k+8 when k+3 is an accept cycle
+    program.label("update used from the third cycle")
+    egresses = (0, 1, 2, 7, 8, 9, 10, 11)
+    for index, egress in enumerate(egresses):
+        klass = index % 3
+        if index % 2:
+            program.credits(egress, klass, 0, 8)
+        else:
+            program.credits(egress, klass, 1, 0)
+    program.enable(program.enabled_mask() | sum(1 << egress for egress in egresses))
+    program.op("readout", ALL, 1, 2)
+    for index, egress in enumerate(egresses):
+        program.push((index + 5) % PORTS, egress, index % 3, 8, 5)
+    program.op("wait", 40)
+    for probe in range(4):
+        for index, egress in enumerate(egresses):
+            program.op("parity", (probe + index) % 2)
+            if index % 2:
+                program.update(egress, index % 3, 0, 8, probe=True)
+            else:
+                program.update(egress, index % 3, 1, 0, probe=True)
+            program.op("wait", 16)
+    program.op("probe_window", 7, 8)
+    program.op("wait_idle", 500)
 
 
 def ordering():
@@ -503,6 +612,8 @@ def registers():
         if address == ENABLE_ADDRESS or mask == 0:
             continue
         value = rng.getrandbits(32)
+        if address < CREDIT_BASE:
+            value |= 0xF
         if CREDIT_BASE <= address < ENABLE_ADDRESS and rng.random() < 0.2:
             value &= ~0xFFF
         program.write(address, value)
@@ -566,6 +677,119 @@ def registers():
     program.op("wait_idle", 3000)
     program.finish()
     return program
+
+
+def weight_bits(program):
+    # a weight of 2^k + 1 against a weight of 1, with TLPs of about 256 data credits, moves the normalized
+    # service past the 520-credit bound within a few TLPs if any bit of either weight is wrong
+    program.label("every weight bit of every ingress seen in the shares")
+    program.enable(0)
+    for egress in range(PORTS):
+        program.credits(egress, POSTED, 0, 0)
+    program.enable(ALL)
+    program.op("readout", ALL, 1, 3)
+    for round_index in range(8):
+        bit = round_index % 4
+        egresses = range(0, 6) if round_index % 2 == 0 else range(6, 12)
+        pairs = []
+        for slot, egress in enumerate(egresses):
+            first = (2 * slot + round_index) % PORTS
+            second = (2 * slot + 1 + round_index) % PORTS
+            high, low = (first, second) if round_index < 4 else (second, first)
+            pairs.append((egress, high, low))
+            program.write(weight_address(egress, high), 1 << bit)
+            program.write(weight_address(egress, low), 0)
+        heavy = (1 << bit) + 1
+        for egress, high, low in pairs:
+            program.push(high, egress, POSTED, SIZE_MAX - 2, 80 * heavy // (heavy + 1) + 12)
+            program.push(low, egress, POSTED, SIZE_MAX, 80 // (heavy + 1) + 12)
+        program.op("wait", 30)
+        for egress, high, low in pairs:
+            program.op("bound", egress, (1 << high) | (1 << low))
+        program.op("wait", 120)
+        for egress, _, _ in pairs:
+            program.op("bound", egress, 0)
+        program.op("wait_idle", 3000)
+
+
+def every_pair_bound(program):
+    program.label("every ingress and egress pair under the fairness bound")
+    for half in (range(0, 6), range(6, 12)):
+        for offset in range(6):
+            pairs = [(egress, (egress + offset) % PORTS, (egress + offset + 6) % PORTS) for egress in half]
+            for egress, first, second in pairs:
+                weights = (program.block.weight(egress, first), program.block.weight(egress, second))
+                for ingress, weight in zip((first, second), weights):
+                    program.push(ingress, egress, POSTED, SIZE_MAX, 50 * weight // sum(weights) + 8)
+            program.op("wait", 24)
+            for egress, first, second in pairs:
+                program.op("bound", egress, (1 << first) | (1 << second))
+            program.op("wait", 80)
+            for egress, _, _ in pairs:
+                program.op("bound", egress, 0)
+            program.op("wait_idle", 3000)
+
+
+def restart_at_enable(program):
+    # the light pair is served once and then sits a whole 257-credit TLP ahead of a virtual time that the
+    # heavy pair's empty TLPs hardly move, so only the raise to the virtual time lets it back in soon
+    program.label("light pair raised to the virtual time at link up and at a write of its own weight")
+    for half in (range(0, 6), range(6, 12)):
+        pairs = [(egress, (egress + 11) % PORTS, (egress + 5) % PORTS) for egress in half]
+        mask = sum(1 << egress for egress in half)
+        for egress, light, heavy in pairs:
+            program.write(weight_address(egress, light), 0)
+            program.write(weight_address(egress, heavy), 15)
+        for egress, light, heavy in pairs:
+            program.push(light, egress, POSTED, SIZE_MAX)
+            program.push(heavy, egress, POSTED, 0, 16)
+        program.op("wait_idle", 400)
+        program.enable(ALL & ~mask)
+        program.enable(ALL)
+
+        program.op("count_begin")
+        for egress, light, heavy in pairs:
+            program.push(light, egress, POSTED, SIZE_MAX, 2)
+            program.push(heavy, egress, POSTED, 0, 240)
+        program.op("wait", 40)
+        for egress, light, _ in pairs:
+            program.op("expect_grants", egress | ((light + 1) << 8), 1, EXACT)
+        program.op("count_begin")
+        for egress, light, _ in pairs:
+            program.write(weight_address(egress, light), 0)
+        program.op("wait", 20)
+        for egress, light, _ in pairs:
+            program.op("expect_grants", egress | ((light + 1) << 8), 1, EXACT)
+        for egress, _, heavy in pairs:
+            program.write(weight_address(egress, heavy), 0)
+        program.op("wait_idle", 2000)
+
+
+def tags_after_weight_write(program):
+    program.label("weight writes of an idle pair during traffic, every egress")
+    for half in (range(0, 6), range(6, 12)):
+        pairs = [(egress, (egress + 7) % PORTS, (egress + 1) % PORTS, (egress + 4) % PORTS) for egress in half]
+        weight_writes_during_traffic(program, pairs)
+
+
+def weight_writes_during_traffic(program, pairs):
+    # the heavy pair's empty TLPs hardly move the virtual time, so the light pair's tag stays a whole
+    # 257-credit TLP ahead, and any write that lowered it would show in the bound within a few writes
+    for egress, heavy, light, idle in pairs:
+        program.write(weight_address(egress, heavy), 15)
+        program.write(weight_address(egress, light), 0)
+    for egress, heavy, light, idle in pairs:
+        program.push(heavy, egress, POSTED, 0, 640)
+        program.push(light, egress, POSTED, SIZE_MAX, 8)
+    program.op("wait", 30)
+    for egress, heavy, light, idle in pairs:
+        program.op("bound", egress, (1 << heavy) | (1 << light))
+    for index in range(3):
+        for egress, heavy, light, idle in pairs:
+            program.write(weight_address(egress, idle), index)
+    for egress, _, _, _ in pairs:
+        program.op("bound", egress, 0)
+    program.op("wait_idle", 4000)
 
 
 def resets():
@@ -639,6 +863,8 @@ def resets():
     program.read(ENABLE_ADDRESS)
     program.op("wait", 80)
 
+    every_queue_at_reset(program)
+
     program.label("traffic after the resets")
     traffic(20)
     program.op("wait_idle", 4000)
@@ -647,6 +873,36 @@ def resets():
         program.read(UPDATE_ERROR_BASE + egress)
     program.finish()
     return program
+
+
+def every_queue_at_reset(program):
+    program.label("core reset with every queue holding descriptors and every read pointer moved")
+    program.op("refill", ALL, 0, 0)
+    program.configure(posted=(12, 0), non_posted=(12, 0), completion=(12, 0))
+    program.op("readout", ALL, 1, 3)
+    for ingress in range(PORTS):
+        for egress in range(PORTS):
+            program.push(ingress, egress, (POSTED, COMPLETION)[(ingress + egress) % 2], 8, 3)
+            program.push(ingress, egress, NON_POSTED, 4, 3)
+    program.op("wait_sent", 400)
+    program.op("wait", 40)
+    program.core_reset(8)
+    program.op("wait", 10)
+
+    program.label("every queue after the reset")
+    for egress in range(PORTS):
+        program.credits(egress, POSTED, 0, 0)
+        program.credits(egress, NON_POSTED, 0, 0)
+    program.enable(ALL)
+    program.op("count_begin")
+    for ingress in range(PORTS):
+        for egress in range(PORTS):
+            program.push(ingress, egress, POSTED, 8, 2)
+            program.push(ingress, egress, NON_POSTED, 4, 2)
+    program.op("wait_idle", 3000)
+    for egress in range(PORTS):
+        program.op("expect_grants", egress, 4 * PORTS, EXACT)
+    program.enable(0)
 
 
 def link_down():
@@ -708,8 +964,149 @@ def link_down():
         program.read_shadow(DROP_COUNT_BASE + port)
     program.read(READOUT_ERROR_BASE + 5)
     program.read(UPDATE_ERROR_BASE + 7)
+
+    full_readout_at_disable(program)
+    ordering_after_flush(program)
+    flush_after_accept(program)
+    load_in_flight_at_disable(program)
+    for port in range(PORTS):
+        program.read_shadow(DROP_COUNT_BASE + port)
     program.finish()
     return program
+
+
+def full_readout_at_disable(program):
+    program.label("every egress down with its read-out FIFO full and its queues occupied")
+    program.op("readout", ALL, 0, 0)
+    for egress in range(PORTS):
+        program.write(LIMIT_BASE + egress, 7)
+    program.op("count_begin")
+    for egress in range(PORTS):
+        for ingress in range(3):
+            for slot in range(4):
+                program.push((egress + 4 * ingress) % PORTS, egress, (POSTED, NON_POSTED, COMPLETION)[ingress],
+                             1 + egress + 12 * slot + 48 * ingress)
+    program.op("wait", 60)
+    for egress in range(PORTS):
+        program.op("expect_grants", egress, 8, EXACT)
+    program.enable(0)
+    program.enable(ALL)
+    program.op("readout", ALL, 1, 4)
+    program.op("wait_idle", 1000)
+
+
+def ordering_after_flush(program):
+    program.label("model counterexample ordering_after_flush, some pairs also with a descriptor held against ing_full")
+    pairs = tuple((ingress, (5 * ingress + 1) % PORTS) for ingress in range(PORTS))
+    held = pairs[2::3]
+    mask = sum(1 << egress for _, egress in pairs)
+    program.op("refill", ALL, 0, 0)
+    program.enable(ALL & ~mask)
+    for _, egress in pairs:
+        program.credits(egress, POSTED, 0, 0)
+        program.credits(egress, NON_POSTED, 1, 0)
+    program.enable(ALL)
+    program.op("readout", ALL, 1, 1)
+    program.op("count_begin")
+    for ingress, egress in pairs:
+        program.push(ingress, egress, NON_POSTED, 4 + ingress)
+        program.push(ingress, egress, NON_POSTED, 20 + ingress)
+    for ingress, egress in held:
+        for slot in range(3):
+            program.push(ingress, egress, NON_POSTED, 40 + 16 * slot + ingress)
+    program.op("wait", 30)
+    for ingress, egress in held:
+        program.push(ingress, egress, NON_POSTED, 4, force=True, dropped=True)
+    program.op("wait", 10)
+    for ingress, egress in pairs:
+        program.op("expect_grants", egress | ((ingress + 1) << 8), 1, EXACT)
+    for ingress, _ in held:
+        program.op("expect_ready", ingress, 0)
+
+    program.label("link down with the non-posted descriptors waiting")
+    program.enable(ALL & ~mask)
+    program.op("wait", 10)
+    for ingress, _ in held:
+        program.op("expect_ready", ingress, 1)
+        program.read_shadow(DROP_COUNT_BASE + ingress)
+    for _, egress in pairs:
+        program.credits(egress, POSTED, 1, 0)
+        program.credits(egress, NON_POSTED, 0, 0)
+    program.enable(ALL)
+
+    program.label("posted descriptor waiting for credits ahead of a non-posted one")
+    program.op("count_begin")
+    for ingress, egress in pairs:
+        program.push(ingress, egress, NON_POSTED, 4 + ingress, 1 + ingress % 3)
+        program.push(ingress, egress, POSTED, 4, 2)
+        program.push(ingress, egress, NON_POSTED, 4)
+    program.op("wait", 40)
+    for ingress, egress in pairs:
+        program.op("expect_grants", egress | ((ingress + 1) << 8), 2 + ingress % 3, EXACT)
+    for _, egress in pairs:
+        program.update(egress, POSTED, 1, 0)
+    program.op("wait", 30)
+    for ingress, egress in pairs:
+        program.op("expect_grants", egress | ((ingress + 1) << 8), 4 + ingress % 3, EXACT)
+    program.op("wait_idle", 1000)
+
+    program.label("non-posted descriptor not held by a posted one taken after it")
+    program.op("count_begin")
+    for ingress, egress in pairs:
+        program.push(ingress, egress, POSTED, 4)
+        program.push(ingress, egress, NON_POSTED, 5)
+        program.push(ingress, egress, POSTED, 6)
+    program.op("wait", 30)
+    for ingress, egress in pairs:
+        program.op("expect_grants", egress | ((ingress + 1) << 8), 0, EXACT)
+    for _, egress in pairs:
+        program.update(egress, POSTED, 1, 0)
+    program.op("wait", 30)
+    for ingress, egress in pairs:
+        program.op("expect_grants", egress | ((ingress + 1) << 8), 2, EXACT)
+    for _, egress in pairs:
+        program.update(egress, POSTED, 1, 0)
+    program.op("wait", 30)
+    for ingress, egress in pairs:
+        program.op("expect_grants", egress | ((ingress + 1) << 8), 3, EXACT)
+    for _, egress in pairs:
+        program.update(egress, POSTED, 16, 160)
+    program.op("refill", ALL, 1, 10)
+
+
+def flush_after_accept(program):
+    program.label("model counterexample flush_after_accept, disable swept over ten cycles from the grant")
+    for index, delay in enumerate(range(16, 33)):
+        ingress = index % PORTS
+        egress = (7 * index + 2) % PORTS
+        program.op("readout", 1 << egress, 0, 0)
+        program.op("reg_align", 5)
+        program.enable(ALL & ~(1 << egress), background=True)
+        program.op("wait", delay)
+        program.push(ingress, egress, POSTED, 8 + index, during_disable=True)
+        program.push(ingress, egress, COMPLETION, 40 + index, during_disable=True)
+        program.op("wait_reg")
+        program.enable(ALL)
+        program.op("readout", 1 << egress, 1, 1)
+    program.op("wait_idle", 1000)
+
+
+def load_in_flight_at_disable(program):
+    program.label("model counterexample load_in_flight_at_disable, disable swept around the take")
+    for index, delay in enumerate(range(20, 32)):
+        ingress = (index + 6) % PORTS
+        egress = (5 * index + 1) % PORTS
+        program.op("reg_align", 0)
+        program.enable(ALL & ~(1 << egress), background=True)
+        program.op("wait", delay)
+        program.push(ingress, egress, NON_POSTED, 8, during_disable=True)
+        program.op("wait_reg")
+        program.enable(ALL)
+        program.op("count_begin")
+        program.push(ingress, egress, POSTED, 8)
+        program.op("wait", 30)
+        program.op("expect_grants", egress | ((ingress + 1) << 8), 1, EXACT)
+    program.op("wait_idle", 1000)
 
 
 def errors():
@@ -770,6 +1167,20 @@ def errors():
     for address in (DROP_COUNT_BASE, DROP_COUNT_BASE + 1, UPDATE_ERROR_BASE + 4, READOUT_ERROR_BASE + 7,
                     READOUT_ERROR_BASE + 8):
         program.read(address)
+
+    program.label("every drop and read-out error count raised and cleared")
+    program.enable(ALL)
+    for ingress in range(PORTS):
+        program.push(ingress, ingress, 3, 8, 1 + ingress % 3)
+    program.op("wait_sent", 200)
+    program.readout_pulse(ALL, errors=range(PORTS))
+    program.op("wait", 10)
+    for port in range(PORTS):
+        program.write(DROP_COUNT_BASE + port, port << 4)
+        program.write(READOUT_ERROR_BASE + port, 1 << port)
+    for port in range(PORTS):
+        program.read(DROP_COUNT_BASE + port)
+        program.read(READOUT_ERROR_BASE + port)
     program.finish()
     return program
 
@@ -862,7 +1273,7 @@ def matching():
     program.op("match_begin")
     program.op("wait", 400)
     program.op("match_end", FIGURE_MATCHED_UNIFORM)
-    program.op("figure", FIGURE_MATCHED_UNIFORM, 0, 0)
+    program.op("figure", FIGURE_MATCHED_UNIFORM, UNIFORM_MATCHED_FLOOR, AT_LEAST)
     program.op("wait_idle", 6000)
 
     program.label("one hot ingress")

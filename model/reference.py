@@ -284,8 +284,9 @@ def weighted_max_min(flows, capacity=1.0):
 # match-level scheduler
 
 class Scheduler:
-    """One grant-accept round per match with the refusal mask, following the
-    scheduling rules of the interface description. Service is kept in exact
+    """One grant-accept round per match with the refusal mask and the accept
+    preference for declined egresses, following the scheduling rules of the
+    interface description. Service is kept in exact
     fractions, which is what the remainders of the hardware give in the long
     run. Used to estimate shares and matched fractions."""
 
@@ -294,6 +295,7 @@ class Scheduler:
         self.tag = {}
         self.virtual_time = [Fraction(0)] * PORTS
         self.masked = set()
+        self.declined = {}
         self.rotation = 0
 
     def match(self, backlog):
@@ -313,13 +315,17 @@ class Scheduler:
         self.masked = set()
         accepted = []
         for ingress, egresses in grants.items():
+            declined = self.declined.setdefault(ingress, set())
             order = sorted(egresses, key=lambda egress: (
+                egress not in declined,
                 -(self.virtual_time[egress] - self.tag[(ingress, egress)]),
                 (egress - self.rotation) % PORTS))
             winner = order[0]
             accepted.append((ingress, winner))
+            declined.discard(winner)
             for egress in order[1:]:
                 self.masked.add((ingress, egress))
+                declined.add(egress)
         for ingress, egress in accepted:
             key = (ingress, egress)
             served = self.tag[key]

@@ -1,5 +1,5 @@
 module egress_scheduler #(
-  parameter int TAG_WIDTH = 10
+  parameter int TAG_WIDTH = 8
 ) (
   input  logic          clk,
   input  logic          rst_n,

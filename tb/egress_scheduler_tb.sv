@@ -17,6 +17,7 @@ module egress_scheduler_tb;
   localparam int RETURN_CAPACITY = 512;
   localparam int READOUT_CAPACITY = 64;
   localparam int UPDATE_CAPACITY = 128;
+  localparam int LOG_CAPACITY = 256;
   localparam real LINE_RATE_GB_PER_S = 59.0;
   localparam real REG_PERIOD_NS = 10.0;
   localparam real REG_PHASE_NS = 3.7;
@@ -58,6 +59,12 @@ module egress_scheduler_tb;
   localparam int OP_RESET_OFFER = 33;
   localparam int OP_EXPECT_READY = 34;
   localparam int OP_WAIT_GRANT = 35;
+  localparam int OP_REG_ALIGN = 36;
+  localparam int OP_EXPECT_GAP = 37;
+  localparam int OP_WAIT_REG = 38;
+  localparam int OP_UPDATE_PROBE = 39;
+  localparam int OP_PROBE_WINDOW = 40;
+  localparam int OP_PARITY = 41;
 
   // figures
   localparam int FIGURE_LINE_RATE = 0;
@@ -72,6 +79,8 @@ module egress_scheduler_tb;
     int taken;
     bit force_full;
     bit probe;
+    bit drop_expected;
+    bit during_disable;
   } entry_t;
 
   typedef struct {
@@ -262,6 +271,16 @@ module egress_scheduler_tb;
   longint return_count [PORTS][3];
   longint return_data [PORTS][3];
   int reg_busy_step = -1;
+  bit reg_active = 1'b0;
+  int ambiguous_drops [PORTS];
+  int held_queue [PORTS];
+  int grant_log_step [PORTS][LOG_CAPACITY];
+  int grant_log_ingress [PORTS][LOG_CAPACITY];
+  int grant_log_size [PORTS];
+  int update_probe_step [PORTS];
+  int update_probe_worst = 0;
+  int update_probe_best = 1000;
+  int update_probe_count = 0;
   realtime reg_idle_time = -1.0;
 
   function automatic void fail(input string message);
@@ -366,6 +385,9 @@ module egress_scheduler_tb;
       last_drop_return_step[i] = -100;
       limit_shadow[i] = 3'd7;
       drop_count[i] = 0;
+      ambiguous_drops[i] = 0;
+      held_queue[i] = -1;
+      update_probe_step[i] = -1;
       update_errors[i] = 0;
       readout_errors[i] = 0;
       outstanding_exact[i] = 0;
@@ -452,6 +474,10 @@ module egress_scheduler_tb;
   // disable completes
   function automatic void flush_egress(input int egress);
     for (int i = 0; i < port_count; i++) begin
+      if (held_queue[i] >= 0 && held_queue[i] % QUEUES % PORTS == egress) begin
+        granted_count[held_queue[i]]++;
+        held_queue[i] = -1;
+      end
       for (int half = 0; half < half_count; half++) begin
         int index = i*QUEUES + egress + half*PORTS;
         while (queue_size[index] > 0) begin
@@ -474,6 +500,21 @@ module egress_scheduler_tb;
     int index;
     entry.taken = step;
     if (trace) $display("%0d take ingress %0d %h", step, ingress, value);
+
+    // held in the input register against a full queue until its egress goes down
+    if (entry.drop_expected) begin
+      forced_hold[ingress] = 1'b1;
+
+      // counted in ing_full until the flush of its egress
+      held_queue[ingress] = ingress*QUEUES + queue_of(value);
+      taken_count[held_queue[ingress]]++;
+      drop_count[ingress] = (drop_count[ingress] < COUNT_MAX) ? drop_count[ingress] + 1 : COUNT_MAX;
+      add_return(ingress, value[5:4], value[14:6], -1, 1'b1);
+      return;
+    end
+
+    // queued or dropped, depending on the cycle at which the disable is performed
+    if (entry.during_disable && transition[value[3:0]] && enable_shadow[value[3:0]]) ambiguous_drops[ingress]++;
     if (!returns_credit(value) || is_drop(value)) begin
       if (value[3:0] < PORTS && value[5:4] != 2'd3 && value[14:6] <= 9'd256 && transition[value[3:0]])
         fail($sformatf("descriptor for egress %0d taken while its enable changes", value[3:0]));
@@ -502,6 +543,7 @@ module egress_scheduler_tb;
     longint weight_a;
     int limit;
     if (trace) $display("%0d grant egress %0d %h", step, egress, value);
+    if ($isunknown(value)) fail($sformatf("gnt_desc of egress %0d is unknown while gnt_valid is high", egress));
     if (!enable_shadow[egress] && !transition[egress])
       fail($sformatf("grant on disabled egress %0d", egress));
     if (ingress >= PORTS || klass == 2'd3)
@@ -510,7 +552,7 @@ module egress_scheduler_tb;
     if (queue_size[index] == 0)
       fail($sformatf("grant on egress %0d of %h, but ingress %0d has nothing queued there", egress, value, ingress));
     head = queue_items[index][0];
-    if ({head.value[31:4], 4'(ingress)} != value)
+    if ({head.value[31:4], 4'(ingress)} !== value)
       fail($sformatf("grant on egress %0d is %h, expected the queue head %h from ingress %0d",
                      egress, value, {head.value[31:4], 4'(ingress)}, ingress));
     queue_delete(index, 0);
@@ -563,7 +605,22 @@ module egress_scheduler_tb;
       probe_step = step;
     end
 
+    // update probe
+    if (update_probe_step[egress] >= 0) begin
+      int latency = step - update_probe_step[egress];
+      $display("update on egress %0d granted after %0d cycles", egress, latency);
+      if (latency > update_probe_worst) update_probe_worst = latency;
+      if (latency < update_probe_best) update_probe_best = latency;
+      update_probe_count++;
+      update_probe_step[egress] = -1;
+    end
+
     // measurements
+    if (grant_log_size[egress] < LOG_CAPACITY) begin
+      grant_log_step[egress][grant_log_size[egress]] = step;
+      grant_log_ingress[egress][grant_log_size[egress]] = ingress;
+      grant_log_size[egress]++;
+    end
     grants_window[egress][0]++;
     grants_window[egress][ingress+1]++;
     if (rate_active) rate_bytes[egress] += 16*longint'(size) + 16;
@@ -743,6 +800,8 @@ module egress_scheduler_tb;
       // credit returns
       for (int i = 0; i < port_count; i++) begin
         if (crd_valid[i] === 1'b1) begin
+          if ($isunknown({crd_class[2*i +: 2], crd_data[9*i +: 9]}))
+            fail($sformatf("crd_class or crd_data of ingress %0d is unknown while crd_valid is high", i));
           if (crd_class[2*i +: 2] == 2'd3) fail($sformatf("credit return on ingress %0d of class 3", i));
           take_return(i, crd_class[2*i +: 2], crd_data[9*i +: 9]);
         end else if (crd_valid[i] !== 1'b0) fail($sformatf("crd_valid[%0d] is unknown", i));
@@ -760,6 +819,7 @@ module egress_scheduler_tb;
   task automatic check_ports();
     int settle = step - release_step;
     for (int i = 0; i < port_count; i++) begin
+      if (ing_ready[i] !== 1'b1 && ing_ready[i] !== 1'b0) fail($sformatf("ing_ready[%0d] is unknown", i));
       if (ing_ready[i] === 1'b1) begin
         forced_hold[i] = 1'b0;
         drop_block[i] = 1'b0;
@@ -818,12 +878,16 @@ module egress_scheduler_tb;
         offered[i].value = {17'h1ABCD, 9'd8, 2'd0, 4'(i)};
         offered[i].force_full = 1'b0;
         offered[i].probe = 1'b0;
+        offered[i].drop_expected = 1'b0;
+        offered[i].during_disable = 1'b0;
       end else if (!offer_valid[i]) begin
         for (int k = 0; k < send_size[i] && k < SCAN_DEPTH; k++) begin
           entry_t candidate = send_at(i, k);
           logic [31:0] value = candidate.value;
           bit queues_it = returns_credit(value) && value[3:0] < PORTS && value[14:6] <= 9'd256;
-          if (queues_it && (transition[value[3:0]] || pause_mask[value[3:0]])) continue;
+          bit disabling = transition[value[3:0]] && enable_shadow[value[3:0]];
+          if (queues_it && pause_mask[value[3:0]]) continue;
+          if (queues_it && transition[value[3:0]] && !(candidate.during_disable && disabling)) continue;
           if (queues_it && enable_shadow[value[3:0]] && !candidate.force_full &&
               ing_full[i*QUEUES + queue_of(value)] !== 1'b0) continue;
           offered[i] = candidate;
@@ -911,6 +975,7 @@ module egress_scheduler_tb;
                             output logic [31:0] read_data);
     int waited = 0;
     logic [PORTS-1:0] changed = '0;
+    reg_active = 1'b1;
     if (write && address == 10'h140) begin
       changed = enable_shadow ^ data[PORTS-1:0];
       transition = changed;
@@ -962,6 +1027,7 @@ module egress_scheduler_tb;
     end
     reg_busy_step = -1;
     reg_idle_time = $realtime;
+    reg_active = 1'b0;
   endtask
 
   logic reg_req_seen = 1'b0;
@@ -1079,7 +1145,15 @@ module egress_scheduler_tb;
       case (op)
         OP_END: break;
         OP_WAIT: wait_cycles(a);
-        OP_WRITE: reg_access(1'b1, a[9:0], b, read_data);
+        OP_WRITE: begin
+          if (c[0]) begin
+            reg_active = 1'b1;
+            fork
+              reg_access(1'b1, a[9:0], b, read_data);
+            join_none
+          end
+          else reg_access(1'b1, a[9:0], b, read_data);
+        end
         OP_READ: begin
           reg_access(1'b0, a[9:0], 32'h0, read_data);
           if ((read_data & c) !== (b & c))
@@ -1089,6 +1163,16 @@ module egress_scheduler_tb;
           logic [31:0] expected;
           reg_access(1'b0, a[9:0], 32'h0, read_data);
           expected = shadow_read(a[9:0]);
+
+          // drops of descriptors offered while their egress went down
+          if (a[9:0] >= 10'h180 && a[9:0] < 10'h180 + PORTS) begin
+            int port = a[9:0] - 10'h180;
+            if (read_data >= expected && read_data <= expected + ambiguous_drops[port]) begin
+              drop_count[port] = read_data;
+              expected = read_data;
+            end
+            ambiguous_drops[port] = 0;
+          end
 
           // report at the end of the run so that the checks after it still run
           if (read_data !== expected && deferred == "")
@@ -1106,6 +1190,8 @@ module egress_scheduler_tb;
           int count = (c[15:0] == 0) ? 1 : int'(c[15:0]);
           entry.force_full = c[16];
           entry.probe = c[17];
+          entry.drop_expected = c[18];
+          entry.during_disable = c[19];
           entry.taken = -1;
           entry.serial = 0;
           for (int k = 0; k < count; k++) begin
@@ -1171,7 +1257,10 @@ module egress_scheduler_tb;
         end
         OP_REG_RESET: reg_reset_during(a[9:0], b, c[7:0], {8'h0, c[31:8]});
         OP_COUNT_BEGIN: begin
-          for (int e = 0; e < port_count; e++) for (int i = 0; i <= port_count; i++) grants_window[e][i] = 0;
+          for (int e = 0; e < port_count; e++) begin
+            for (int i = 0; i <= port_count; i++) grants_window[e][i] = 0;
+            grant_log_size[e] = 0;
+          end
           window_begin = step;
         end
         OP_EXPECT_GRANTS: begin
@@ -1251,6 +1340,8 @@ module egress_scheduler_tb;
           entry.value = b;
           entry.force_full = 1'b0;
           entry.probe = 1'b1;
+          entry.drop_expected = 1'b0;
+          entry.during_disable = 1'b0;
           entry.taken = -1;
           probe_step = -1;
           send_push(a, entry);
@@ -1311,6 +1402,53 @@ module egress_scheduler_tb;
                                              a[15:8] == 0 ? "" : $sformatf(" of ingress %0d", a[15:8] - 1), c));
           end
         end
+        OP_REG_ALIGN: begin
+          @(posedge reg_clk);
+          wait_cycles(1 + int'(a));
+        end
+        OP_EXPECT_GAP: begin
+          int egress = a[3:0];
+          int column = a[15:8];
+          int index = 0;
+          int previous = -1;
+          for (int k = 0; k < grant_log_size[egress]; k++) begin
+            if (column != 0 && grant_log_ingress[egress][k] != column - 1) continue;
+            if (index > int'(b) && grant_log_step[egress][k] - previous > int'(c))
+              fail($sformatf("egress %0d: grant %0d%s came %0d cycles after the one before, expected at most %0d",
+                             egress, index, column == 0 ? "" : $sformatf(" of ingress %0d", column - 1),
+                             grant_log_step[egress][k] - previous, c));
+            previous = grant_log_step[egress][k];
+            index++;
+          end
+        end
+        OP_WAIT_REG: begin
+          int waited = 0;
+          while (reg_active) begin
+            wait_cycles(1);
+            if (++waited > 2000) fail("register access not finished in time");
+          end
+        end
+        OP_UPDATE_PROBE: begin
+          update_t item;
+          item.klass = a[9:8];
+          item.header = b;
+          item.data = c;
+          item.due = 0;
+          update_push(a[3:0], item);
+
+          // the update is driven in the next cycle, which is cycle k of the interface rule
+          update_probe_step[a[3:0]] = step + 1;
+          wait_cycles(1);
+        end
+        OP_PROBE_WINDOW: begin
+          $display("update to grant: %0d probes, %0d to %0d cycles", update_probe_count, update_probe_best,
+                   update_probe_worst);
+          if (update_probe_count == 0) fail("no update probe was granted");
+          if (update_probe_best < int'(a) || update_probe_worst > int'(b))
+            fail($sformatf("update to grant took %0d to %0d cycles, expected %0d to %0d", update_probe_best,
+                           update_probe_worst, a, b));
+        end
+        OP_PARITY: if (step % 2 != int'(a)) wait_cycles(1);
         OP_EXPECT_READY: if (ing_ready[a] !== b[0])
           fail($sformatf("ing_ready[%0d] is %b, expected %0d", a, ing_ready[a], b[0]));
         default: fail($sformatf("unknown command %0d at word %0d", op, pc - 4));
