@@ -317,7 +317,7 @@ def fairness():
     program.op("share_check", 4 | (8 << 8), 2500, 0)
     program.op("share_check", 4 | (9 << 8), 7500, 0)
     # grants per match against the single-round model, which follows the same grant, accept and mask rules
-    # but breaks ties in its own order
+    # but breaks ties in its own order; a flow may reach its max-min share where the model stops short of it
     for ingress, egress, weight in flows:
         rate = float(shares[(ingress, egress, weight)])
         expected = model[(ingress, egress, weight)] / 1000
@@ -328,7 +328,8 @@ def fairness():
         if (ingress, egress) in ((6, 2), (6, 3), (7, 2)):
             floor = max(floor, MAX_MIN_FLOOR * rate)
         program.op("expect_grants", column, math.ceil(window / 2 * floor), AT_LEAST)
-        program.op("expect_grants", column, int(window / 2 * (expected + SHARE_TOLERANCE)) + 1, AT_MOST)
+        ceiling = max(expected, rate) + SHARE_TOLERANCE
+        program.op("expect_grants", column, int(window / 2 * ceiling) + 1, AT_MOST)
     program.op("bound", 4, 0)
     program.op("wait_idle", 8000)
     weight_bits(program)

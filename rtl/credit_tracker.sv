@@ -66,7 +66,7 @@ module credit_tracker (
   // one-hot class selects
   for (genvar c = 0; c < 3; c++) begin : select
     assign added_here[c] = added_valid && added_class == c && (added_load || enabled);
-    assign charged_here[c] = charge && charge_class == c;
+    assign charged_here[c] = charge_class == c;
     assign loaded_here[c] = added_valid && added_load && added_class == c;
   end
 
@@ -76,11 +76,6 @@ module credit_tracker (
   logic [15:0] data_old;
   logic [12:0] header_added;
   logic [16:0] data_added;
-  logic [12:0] header_base;
-  logic [16:0] data_base;
-  logic [12:0] header_charged;
-  logic [16:0] data_charged;
-  logic        same_class;
 
   always_comb begin
     header_old = 12'd0;
@@ -96,111 +91,146 @@ module credit_tracker (
   assign header_added = {1'b0, header_old} + {1'b0, added_header};
   assign data_added = {1'b0, data_old} + {1'b0, added_data};
 
-  assign same_class = added_valid && added_class == charge_class;
+  // Each class forms its own charged count, so the class of the charge only
+  // selects among finished results.
+  logic [12:0] header_charged [3];
+  logic [16:0] data_charged [3];
 
-  always_comb begin
-    header_base = same_class ? header_added : 13'd0;
-    data_base = same_class ? data_added : 17'd0;
-    for (int c = 0; c < 3; c++) begin
-      if (!same_class && charge_class == 2'(c)) begin
-        header_base = header_base | {1'b0, header[c]};
-        data_base = data_base | {1'b0, data[c]};
-      end
-    end
+  for (genvar c = 0; c < 3; c++) begin : charged
+    logic        same_class;
+    logic [12:0] header_base;
+    logic [16:0] data_base;
+
+    assign same_class = added_valid && added_class == c;
+    assign header_base = same_class ? header_added : {1'b0, header[c]};
+    assign data_base = same_class ? data_added : {1'b0, data[c]};
+    assign header_charged[c] = header_base - 13'd1;
+    assign data_charged[c] = data_base - {8'd0, charge_size};
   end
-
-  assign header_charged = header_base - 13'd1;
-  assign data_charged = data_base - {8'd0, charge_size};
 
   // saturate at the top, an increment past it is counted
   logic [11:0] header_after_add;
   logic [15:0] data_after_add;
-  logic [11:0] header_after_charge;
-  logic [15:0] data_after_charge;
-  logic        overflow;
 
   assign header_after_add = header_added[12] ? 12'hfff : header_added[11:0];
   assign data_after_add = data_added[16] ? 16'hffff : data_added[15:0];
-  assign header_after_charge = header_charged[12] ? 12'hfff : header_charged[11:0];
-  assign data_after_charge = data_charged[16] ? 16'hffff : data_charged[15:0];
+
+  // Every counter and flag is formed for both outcomes of the accept, which
+  // arrives late, and the charge picks one at the end. The class of the
+  // charge is known early from the grant register.
+  logic overflow_kept;
+  logic overflow_charged;
 
   always_comb begin
-    overflow = 1'b0;
+    overflow_kept = 1'b0;
+    overflow_charged = 1'b0;
     for (int c = 0; c < 3; c++) begin
       if (added_here[c] && !added_load) begin
-        if (!header_infinite[c] && (charged_here[c] ? header_charged[12] : header_added[12])) begin
-          overflow = 1'b1;
+        if ((!header_infinite[c] && header_added[12]) || (!data_infinite[c] && data_added[16])) begin
+          overflow_kept = 1'b1;
         end
-        if (!data_infinite[c] && (charged_here[c] ? data_charged[16] : data_added[16])) begin
-          overflow = 1'b1;
+        if (!header_infinite[c] && (charged_here[c] ? header_charged[c][12] : header_added[12])) begin
+          overflow_charged = 1'b1;
+        end
+        if (!data_infinite[c] && (charged_here[c] ? data_charged[c][16] : data_added[16])) begin
+          overflow_charged = 1'b1;
         end
       end
     end
   end
 
   for (genvar c = 0; c < 3; c++) begin : class_
-    logic        header_charge;
     logic        header_add;
-    logic        data_charge;
     logic        data_add;
-    logic [11:0] header_next;
-    logic [15:0] data_next;
+    logic [11:0] header_kept;
+    logic [15:0] data_kept;
+    logic [11:0] header_charged_next;
+    logic [15:0] data_charged_next;
+    logic        available_kept;
+    logic        available_charged;
+    logic        large_kept;
+    logic        large_charged;
+    logic [11:0] header_after_charge;
+    logic [15:0] data_after_charge;
+
+    assign header_after_charge = header_charged[c][12] ? 12'hfff : header_charged[c][11:0];
+    assign data_after_charge = data_charged[c][16] ? 16'hffff : data_charged[c][15:0];
 
     // infinite counters are never charged and ignore updates
-    logic        header_hold;
-    logic        data_hold;
+    assign header_add = loaded_here[c] || (added_here[c] && !header_infinite[c]);
+    assign data_add = loaded_here[c] || (added_here[c] && !data_infinite[c]);
+    assign header_kept = header_add ? header_after_add : header[c];
+    assign data_kept = data_add ? data_after_add : data[c];
 
-    assign header_charge = !reset && charged_here[c] && !header_infinite[c] && !loaded_here[c];
-    assign header_add = !reset && (loaded_here[c] || (added_here[c] && !charged_here[c] && !header_infinite[c]));
-    assign header_hold = !reset && !header_charge && !header_add;
-    assign data_charge = !reset && charged_here[c] && !data_infinite[c] && !loaded_here[c];
-    assign data_add = !reset && (loaded_here[c] || (added_here[c] && !charged_here[c] && !data_infinite[c]));
-    assign data_hold = !reset && !data_charge && !data_add;
-
-    // The flags for the next grant cycle are formed for both outcomes of
-    // the accept, which arrives late, and the charge picks one at the end.
-    logic [11:0] header_if_charged;
-    logic [11:0] header_if_kept;
-    logic [15:8] data_if_charged;
-    logic [15:8] data_if_kept;
-
-    assign header_if_charged = header_after_charge;
-    assign data_if_charged = data_after_charge[15:8];
-    assign header_if_kept = added_here[c] && !header_infinite[c] ? header_after_add : header[c];
-    assign data_if_kept = added_here[c] && !data_infinite[c] ? data_after_add[15:8] : data[c][15:8];
+    always_comb begin
+      header_charged_next = header_kept;
+      data_charged_next = data_kept;
+      if (charged_here[c] && !loaded_here[c]) begin
+        if (!header_infinite[c]) begin
+          header_charged_next = header_after_charge;
+        end else begin
+          header_charged_next = header[c];
+        end
+        if (!data_infinite[c]) begin
+          data_charged_next = data_after_charge;
+        end else begin
+          data_charged_next = data[c];
+        end
+      end
+    end
 
     // reset is folded into the selects
-    assign header_next = ({12{header_charge}} & header_after_charge)
-                       | ({12{header_add}} & header_after_add)
-                       | ({12{header_hold}} & header[c]);
-    assign data_next = ({16{data_charge}} & data_after_charge)
-                     | ({16{data_add}} & data_after_add)
-                     | ({16{data_hold}} & data[c]);
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        header[c] <= 12'd0;
+        data[c] <= 16'd0;
+      end else if (charge) begin
+        header[c] <= header_charged_next;
+        data[c] <= data_charged_next;
+      end else begin
+        header[c] <= header_kept;
+        data[c] <= data_kept;
+      end
+    end
+
+    // flags for the next grant cycle
+    always_comb begin
+      if (loaded_here[c]) begin
+        available_kept = 1'b1;
+        large_kept = added_data == 16'd0 || added_data[15:8] != 8'd0;
+      end else begin
+        available_kept = header_infinite[c] || header_kept != 12'd0;
+        large_kept = data_infinite[c] || data_kept[15:8] != 8'd0;
+      end
+      if (charged_here[c] && !loaded_here[c]) begin
+        available_charged = header_infinite[c] || header_after_charge != 12'd0;
+        large_charged = data_infinite[c] || data_after_charge[15:8] != 8'd0;
+      end else begin
+        available_charged = available_kept;
+        large_charged = large_kept;
+      end
+    end
 
     always_ff @(posedge clock) begin
-      header[c] <= header_next;
-      data[c] <= data_next;
+      if (reset) begin
+        header_available[c] <= 1'b0;
+        data_large[c] <= 1'b0;
+      end else if (charge) begin
+        header_available[c] <= available_charged;
+        data_large[c] <= large_charged;
+      end else begin
+        header_available[c] <= available_kept;
+        data_large[c] <= large_kept;
+      end
     end
 
     always_ff @(posedge clock) begin
       if (reset) begin
         header_infinite[c] <= 1'b0;
         data_infinite[c] <= 1'b0;
-        header_available[c] <= 1'b0;
-        data_large[c] <= 1'b0;
-      end else begin
-        if (loaded_here[c]) begin
-          header_infinite[c] <= added_header == 12'd0;
-          data_infinite[c] <= added_data == 16'd0;
-          header_available[c] <= 1'b1;
-          data_large[c] <= added_data == 16'd0 || added_data[15:8] != 8'd0;
-        end else if (charged_here[c]) begin
-          header_available[c] <= header_infinite[c] || header_if_charged != 12'd0;
-          data_large[c] <= data_infinite[c] || data_if_charged != 8'd0;
-        end else begin
-          header_available[c] <= header_infinite[c] || header_if_kept != 12'd0;
-          data_large[c] <= data_infinite[c] || data_if_kept != 8'd0;
-        end
+      end else if (loaded_here[c]) begin
+        header_infinite[c] <= added_header == 12'd0;
+        data_infinite[c] <= added_data == 16'd0;
       end
     end
 
@@ -212,8 +242,10 @@ module credit_tracker (
   always_ff @(posedge clock) begin
     if (reset) begin
       update_error <= 1'b0;
+    end else if (charge) begin
+      update_error <= overflow_charged;
     end else begin
-      update_error <= overflow;
+      update_error <= overflow_kept;
     end
   end
 

@@ -44,7 +44,24 @@ module matcher #(
 );
 
   localparam int RELATIVE_WIDTH = TAG_WIDTH - 1;
-  localparam int KEY_WIDTH = RELATIVE_WIDTH + 2;
+  localparam int KEY_WIDTH = RELATIVE_WIDTH + 1;
+
+  // a below b, as a balanced tree instead of a carry chain
+  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] lower;
+    logic [15:0] same;
+    for (int k = 0; k < 16; k++) begin
+      lower[k] = !a[k] && b[k];
+      same[k] = a[k] == b[k];
+    end
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int k = 0; k + span < 16; k = k + 2 * span) begin
+        lower[k] = lower[k + span] || (same[k + span] && lower[k]);
+        same[k] = same[k + span] && same[k];
+      end
+    end
+    return lower[0];
+  endfunction
 
   // phase 0 grants, phase 1 accepts
   logic phase;
@@ -73,11 +90,25 @@ module matcher #(
   logic        head_completion [12][12];
   logic        head_blocking [12][12];
 
-  // accept results, by ingress
-  logic        accept_ok [12];
-  logic [3:0]  accept_egress [12];
-  logic        accept_non_posted [12];
-  logic [4:0]  accept_queue [12];
+  // grant registers, by egress
+  logic                      grant_valid [12];
+  logic [11:0]               grant_target [12];
+  logic [3:0]                grant_ingress [12];
+  logic                      grant_non_posted [12];
+  logic                      grant_completion [12];
+  logic [8:0]                grant_size [12];
+  logic [3:0]                grant_weight [12];
+  logic [RELATIVE_WIDTH-1:0] grant_relative [12];
+  logic                      grant_declined [12];
+  logic                      grant_passed [12];
+
+  // accept state, by ingress and egress
+  logic [11:0] declined [12];
+  logic [11:0] accept_passed [12];
+
+  // accept results, one-hot by ingress and egress
+  logic [11:0] accept_hit [12];
+  logic        accepted [12];
 
   // pop registers
   logic [4:0]  popped_queue [12];
@@ -89,30 +120,26 @@ module matcher #(
     logic [2:0] non_posted_granted [12];
 
     assign loaded_queue = load_queue[5*i +: 5];
+    assign pop_queue[5*i +: 5] = popped_queue[i];
 
     always_ff @(posedge clock) begin
       if (reset) begin
-        pop_valid[i] <= 1'b0;
         previous_valid[i] <= 1'b0;
       end else begin
-        pop_valid[i] <= accept_ok[i];
         previous_valid[i] <= pop_valid[i];
       end
     end
 
     always_ff @(posedge clock) begin
-      popped_queue[i] <= accept_queue[i];
       previous_queue[i] <= popped_queue[i];
     end
-
-    assign pop_queue[5*i +: 5] = popped_queue[i];
 
     // NP grant number of each pair, modulo 8, cleared while the egress is down
     for (genvar e = 0; e < 12; e++) begin : pair
       always_ff @(posedge clock) begin
         if (reset || !enabled[e]) begin
           non_posted_granted[e] <= 3'd0;
-        end else if (accept_ok[i] && accept_non_posted[i] && accept_egress[i] == e) begin
+        end else if (accept_hit[i][e] && grant_non_posted[e]) begin
           non_posted_granted[e] <= non_posted_granted[e] + 3'd1;
         end
       end
@@ -123,7 +150,12 @@ module matcher #(
       logic load;
       logic refill;
 
-      assign pop = accept_ok[i] && accept_queue[i] == q;
+      if (q < 12) begin : posted_pop
+        assign pop = accept_hit[i][q] && !grant_non_posted[q];
+      end else begin : non_posted_pop
+        assign pop = accept_hit[i][q - 12] && grant_non_posted[q - 12];
+      end
+
       assign load = load_valid[i] && loaded_queue == q;
       assign refill = refill_valid[i] && previous_valid[i] && previous_queue[i] == q;
 
@@ -172,31 +204,23 @@ module matcher #(
     end
   end
 
-  // grant registers, by egress
-  logic                      grant_valid [12];
-  logic [3:0]                grant_ingress [12];
-  logic                      grant_non_posted [12];
-  logic                      grant_completion [12];
-  logic [8:0]                grant_size [12];
-  logic [3:0]                grant_weight [12];
-  logic [RELATIVE_WIDTH-1:0] grant_relative [12];
-  logic                      accepted [12];
-
   for (genvar e = 0; e < 12; e++) begin : egress
-    logic [2:0]                  header_available;
-    logic [2:0]                  data_large;
-    logic [23:0]                 data_low;
+    logic [2:0]                   header_available;
+    logic [2:0]                   data_large;
+    logic [23:0]                  data_low;
     logic [12*RELATIVE_WIDTH-1:0] relative_tag;
-    logic [11:0]                 active;
-    logic [12*KEY_WIDTH-1:0]     keys;
-    logic [12*19-1:0]            candidates;
-    logic [KEY_WIDTH-1:0]        best_key;
-    logic [18:0]                 best;
-    logic [3:0]                  pointer;
-    logic [11:0]                 posted_last;
-    logic                        mask_valid;
-    logic [3:0]                  mask_ingress;
-    logic [1:0]                  grant_class;
+    logic [11:0]                  active;
+    logic [11:0]                  eligible;
+    logic [12*KEY_WIDTH-1:0]      keys;
+    logic [12*(RELATIVE_WIDTH+21)-1:0] candidates;
+    logic                         found;
+    logic [RELATIVE_WIDTH+20:0]   best;
+    logic [11:0]                  chosen;
+    logic [11:0]                  passed;
+    logic [11:0]                  passed_next;
+    logic [11:0]                  posted_last;
+    logic [11:0]                  masked;
+    logic [1:0]                   grant_class;
 
     // eligibility of each pair
     for (genvar i = 0; i < 12; i++) begin : pair
@@ -208,7 +232,6 @@ module matcher #(
       logic [7:0] posted_low;
       logic       posted_credit;
       logic       non_posted_credit;
-      logic       masked;
       logic       posted_ok;
       logic       non_posted_ok;
       logic       take_non_posted;
@@ -219,76 +242,87 @@ module matcher #(
       assign posted_header = completion ? header_available[2] : header_available[0];
       assign posted_large = completion ? data_large[2] : data_large[0];
       assign posted_low = completion ? data_low[23:16] : data_low[7:0];
-      assign posted_credit = posted_header && (posted_large || (!posted_size[8] && posted_size[7:0] <= posted_low));
-      assign non_posted_credit = header_available[1] && (data_large[1] || (!non_posted_size[8] && non_posted_size[7:0] <= data_low[15:8]));
-      assign masked = mask_valid && mask_ingress == i;
-      assign posted_ok = head_valid[i][e] && posted_credit && !masked;
-      assign non_posted_ok = head_valid[i][e + 12] && !head_blocking[i][e] && non_posted_credit && !masked;
+      assign posted_credit = posted_header && (posted_large || (!posted_size[8] && !below(16'(posted_low), 16'(posted_size[7:0]))));
+      assign non_posted_credit = header_available[1] && (data_large[1] || (!non_posted_size[8] && !below(16'(data_low[15:8]), 16'(non_posted_size[7:0]))));
+      assign posted_ok = head_valid[i][e] && posted_credit && !masked[i];
+      assign non_posted_ok = head_valid[i][e + 12] && !head_blocking[i][e] && non_posted_credit && !masked[i];
       assign take_non_posted = non_posted_ok && (!posted_ok || posted_last[i]);
       assign active[i] = (head_valid[i][e] && posted_credit) || (head_valid[i][e + 12] && non_posted_credit);
+      assign eligible[i] = posted_ok || non_posted_ok;
 
-      assign keys[KEY_WIDTH*i +: KEY_WIDTH] = {!(posted_ok || non_posted_ok), relative_tag[RELATIVE_WIDTH*i +: RELATIVE_WIDTH], pointer > i};
-      assign candidates[19*i +: 19] = {weights[4*(12*e+i) +: 4], 4'(i), take_non_posted, !take_non_posted && completion, take_non_posted ? non_posted_size : posted_size};
+      assign keys[KEY_WIDTH*i +: KEY_WIDTH] = {relative_tag[RELATIVE_WIDTH*i +: RELATIVE_WIDTH], passed[i]};
+      assign candidates[(RELATIVE_WIDTH+21)*i +: RELATIVE_WIDTH+21] = {declined[i][e], accept_passed[i][e], relative_tag[RELATIVE_WIDTH*i +: RELATIVE_WIDTH], weights[4*(12*e+i) +: 4], 4'(i), take_non_posted, !take_non_posted && completion, take_non_posted ? non_posted_size : posted_size};
     end
 
     // least tag among the eligible pairs
     minimum_select #(
       .COUNT(12),
       .KEY_WIDTH(KEY_WIDTH),
-      .DATA_WIDTH(19)
+      .DATA_WIDTH(RELATIVE_WIDTH + 21)
     ) least (
+      .valid(eligible),
       .keys(keys),
       .data(candidates),
-      .key(best_key),
-      .selected(best)
+      .found(found),
+      .selected(best),
+      .chosen(chosen)
     );
 
     always_ff @(posedge clock) begin
       if (reset) begin
         grant_valid[e] <= 1'b0;
       end else begin
-        grant_valid[e] <= !phase && !best_key[KEY_WIDTH-1] && enabled[e] && below_limit[e];
+        grant_valid[e] <= !phase && found && enabled[e] && below_limit[e];
       end
     end
 
     // The grant fields are used in the accept cycle only, so they load at
-    // every edge and need no enable.
+    // every edge and need no enable. The target ingress's declined bit and
+    // pointer bit for this egress ride along, which is safe because both
+    // change only at accept edges.
     always_ff @(posedge clock) begin
+      grant_target[e] <= chosen;
       grant_weight[e] <= best[18:15];
       grant_ingress[e] <= best[14:11];
       grant_non_posted[e] <= best[10];
       grant_completion[e] <= best[9];
       grant_size[e] <= best[8:0];
-      grant_relative[e] <= best_key[KEY_WIDTH-2:1];
+      grant_relative[e] <= best[RELATIVE_WIDTH+18:19];
+      grant_passed[e] <= best[RELATIVE_WIDTH+19];
+      grant_declined[e] <= best[RELATIVE_WIDTH+20];
+    end
+
+    // The rotating pointer is kept as the set of pairs it has passed, so
+    // the grant key needs no compare. Next, one past the granted pair.
+    always_comb begin
+      passed_next = 12'd0;
+      for (int i = 0; i < 11; i++) begin
+        for (int j = 0; j < 11; j++) begin
+          if (j >= i) begin
+            passed_next[i] = passed_next[i] | grant_target[e][j];
+          end
+        end
+      end
     end
 
     // match state, updated at the end of the accept cycle
-    always_comb begin
-      accepted[e] = 1'b0;
-      for (int i = 0; i < 12; i++) begin
-        if (accept_ok[i] && accept_egress[i] == e) begin
-          accepted[e] = 1'b1;
-        end
-      end
-    end
-
     always_ff @(posedge clock) begin
       if (reset) begin
-        pointer <= 4'd0;
+        passed <= 12'd0;
         posted_last <= 12'd0;
-        mask_valid <= 1'b0;
-      end else if (phase) begin
-        mask_valid <= grant_valid[e] && !accepted[e];
+        masked <= 12'd0;
+      end else begin
         if (accepted[e]) begin
-          pointer <= grant_ingress[e] == 4'd11 ? 4'd0 : grant_ingress[e] + 4'd1;
-          posted_last[grant_ingress[e]] <= !grant_non_posted[e];
+          passed <= passed_next;
         end
-      end
-    end
-
-    always_ff @(posedge clock) begin
-      if (phase) begin
-        mask_ingress <= grant_ingress[e];
+        for (int i = 0; i < 12; i++) begin
+          if (accepted[e] && grant_target[e][i]) begin
+            posted_last[i] <= !grant_non_posted[e];
+          end
+        end
+        if (phase) begin
+          masked <= grant_valid[e] && !accepted[e] ? grant_target[e] : 12'd0;
+        end
       end
     end
 
@@ -335,7 +369,7 @@ module matcher #(
       .enabled(enabled[e]),
       .weight_write(weight_written),
       .weight_write_ingress(weight_write_ingress),
-      .grant_ingress(grant_ingress[e]),
+      .grant_target(grant_target[e]),
       .grant_weight(grant_weight[e]),
       .grant_size(grant_size[e]),
       .accepted(accepted[e]),
@@ -369,60 +403,113 @@ module matcher #(
     );
   end
 
-  // accept, by ingress
-  // An egress declined by this ingress is preferred until its grant is taken,
-  // then the greatest lag (the least relative tag), then the rotating pointer.
+  // accept
+  // An egress declined by its target ingress is preferred until its grant is
+  // taken, then the greatest lag (the least relative tag), then the ingress's
+  // rotating pointer, then the lower egress. Two grants compete only when
+  // they address the same ingress, so each pair of egresses is compared
+  // once for the whole match, and every comparison waits only on registers.
   // The one-match refusal mask alone can lock in step with another egress's
   // service and starve a pair, which the declined set prevents.
-  localparam int ACCEPT_KEY_WIDTH = KEY_WIDTH + 1;
+  logic offering [12];
+
+  for (genvar e = 0; e < 12; e++) begin : offer
+    assign offering[e] = grant_valid[e] && enabled[e];
+  end
+
+  // wins[e][f] for e below f: the grant of e is taken over that of f when
+  // both address the same ingress
+  logic [11:0] wins [12];
+  logic [11:0] beats [12];
+  logic [11:0] competes [12];
+
+  for (genvar e = 0; e < 12; e++) begin : rival
+    for (genvar f = 0; f < 12; f++) begin : other
+      if (e < f) begin : lower
+        logic ahead;
+        logic equal;
+        logic tie_won;
+
+        assign ahead = below(16'(grant_relative[e]), 16'(grant_relative[f]));
+        assign equal = grant_relative[e] == grant_relative[f];
+        assign tie_won = grant_passed[e] <= grant_passed[f];
+        assign wins[e][f] = grant_declined[e] != grant_declined[f] ? grant_declined[e] : ahead || (equal && tie_won);
+      end else begin : upper
+        assign wins[e][f] = 1'b0;
+      end
+
+      if (f == e) begin : self
+        assign beats[e][f] = 1'b1;
+        assign competes[e][f] = 1'b0;
+      end else begin : pair
+        assign beats[e][f] = e < f ? wins[e][f] : !wins[f][e];
+        assign competes[e][f] = offering[f] && |(grant_target[e] & grant_target[f]);
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 12; e++) begin : decision
+    assign accepted[e] = offering[e] && &(beats[e] | ~competes[e]);
+
+    for (genvar i = 0; i < 12; i++) begin : line
+      assign accept_hit[i][e] = accepted[e] && grant_target[e][i];
+    end
+  end
 
   for (genvar i = 0; i < 12; i++) begin : choice
-    logic [12*ACCEPT_KEY_WIDTH-1:0] keys;
-    logic [12*5-1:0]                offers;
-    logic [ACCEPT_KEY_WIDTH-1:0]    best_key;
-    logic [4:0]                     best;
-    logic [3:0]                     pointer;
-    logic [11:0]                    offered;
-    logic [11:0]                    declined;
+    logic        found;
+    logic [4:0]  queue;
+    logic [11:0] passed_next;
 
-    for (genvar e = 0; e < 12; e++) begin : offer
-      assign offered[e] = grant_valid[e] && enabled[e] && grant_ingress[e] == i;
-      assign keys[ACCEPT_KEY_WIDTH*e +: ACCEPT_KEY_WIDTH] = {!offered[e], !declined[e], grant_relative[e], pointer > e};
-      assign offers[5*e +: 5] = {4'(e), grant_non_posted[e]};
+    always_comb begin
+      found = 1'b0;
+      queue = 5'd0;
+      for (int e = 0; e < 12; e++) begin
+        found = found | accept_hit[i][e];
+        queue = queue | ({5{accept_hit[i][e]}} & (grant_non_posted[e] ? 5'(e + 12) : 5'(e)));
+      end
     end
 
-    minimum_select #(
-      .COUNT(12),
-      .KEY_WIDTH(ACCEPT_KEY_WIDTH),
-      .DATA_WIDTH(5)
-    ) least (
-      .keys(keys),
-      .data(offers),
-      .key(best_key),
-      .selected(best)
-    );
-
-    assign accept_ok[i] = !best_key[ACCEPT_KEY_WIDTH-1];
-    assign accept_egress[i] = best[4:1];
-    assign accept_non_posted[i] = best[0];
-    assign accept_queue[i] = best[0] ? {1'b0, best[4:1]} + 5'd12 : {1'b0, best[4:1]};
+    // next, one past the accepted egress
+    always_comb begin
+      passed_next = 12'd0;
+      for (int e = 0; e < 11; e++) begin
+        for (int j = 0; j < 11; j++) begin
+          if (j >= e) begin
+            passed_next[e] = passed_next[e] | accept_hit[i][j];
+          end
+        end
+      end
+    end
 
     always_ff @(posedge clock) begin
       if (reset) begin
-        pointer <= 4'd0;
-      end else if (accept_ok[i]) begin
-        pointer <= best[4:1] == 4'd11 ? 4'd0 : best[4:1] + 4'd1;
+        accept_passed[i] <= 12'd0;
+      end else if (found) begin
+        accept_passed[i] <= passed_next;
       end
     end
 
     always_ff @(posedge clock) begin
       for (int e = 0; e < 12; e++) begin
         if (reset || !enabled[e]) begin
-          declined[e] <= 1'b0;
-        end else if (offered[e]) begin
-          declined[e] <= !(accept_ok[i] && best[4:1] == 4'(e));
+          declined[i][e] <= 1'b0;
+        end else if (offering[e] && grant_target[e][i]) begin
+          declined[i][e] <= !accepted[e];
         end
       end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        pop_valid[i] <= 1'b0;
+      end else begin
+        pop_valid[i] <= found;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      popped_queue[i] <= queue;
     end
   end
 

@@ -21,21 +21,19 @@ module queue_summary #(
   logic [1:0]            valid;
   logic                  next_valid;
   logic                  write;
-  logic                  occupied;
-  logic                  pointer_next;
-  logic                  place;
-  logic [1:0]            stored;
   logic [INFO_WIDTH+8:0] written;
 
   assign head_valid = valid[pointer];
   assign next_valid = valid[!pointer];
-
-  // a new entry goes to the first free place after the pop
   assign write = load || refill;
-  assign occupied = pop ? next_valid : head_valid;
-  assign pointer_next = pointer ^ (pop && next_valid);
-  assign place = occupied ? !pointer_next : pointer_next;
   assign written = ({(INFO_WIDTH+9){refill}} & refill_entry) | ({(INFO_WIDTH+9){load}} & load_entry);
+
+  // A new entry goes to the first free place after the pop. With a pop that
+  // is the old head's place, without one the place after a valid head. Both
+  // are formed ahead, because the pop arrives last.
+  logic place_kept;
+
+  assign place_kept = head_valid ? !pointer : pointer;
 
   // The pointer is kept in both polarities so that the head select is a
   // single and-or level.
@@ -45,32 +43,42 @@ module queue_summary #(
     if (reset) begin
       pointer <= 1'b0;
       selected <= 2'b01;
-    end else begin
-      pointer <= pointer_next;
-      selected <= {pointer_next, !pointer_next};
+    end else if (pop) begin
+      pointer <= pointer ^ next_valid;
+      selected <= {pointer ^ next_valid, !(pointer ^ next_valid)};
     end
   end
 
   for (genvar k = 0; k < 2; k++) begin : slot
+    logic                  stored;
+    logic                  stored_popped;
+    logic                  stored_kept;
+    logic                  valid_popped;
+    logic                  valid_kept;
     logic                  gated_clock;
     logic [INFO_WIDTH+8:0] entry;
 
-    assign stored[k] = write && place == k;
+    assign stored_popped = write && pointer == k;
+    assign stored_kept = write && place_kept == k;
+    assign stored = pop ? stored_popped : stored_kept;
 
     // a disabled egress discards its loads and refills
+    assign valid_popped = stored_popped || (valid[k] && pointer != k);
+    assign valid_kept = stored_kept || valid[k];
+
     always_ff @(posedge clock) begin
       if (reset || !enabled) begin
         valid[k] <= 1'b0;
-      end else if (stored[k]) begin
-        valid[k] <= 1'b1;
-      end else if (pop && pointer == k) begin
-        valid[k] <= 1'b0;
+      end else if (pop) begin
+        valid[k] <= valid_popped;
+      end else begin
+        valid[k] <= valid_kept;
       end
     end
 
     clock_gate gate (
       .clock(clock),
-      .enable(stored[k]),
+      .enable(stored),
       .test_enable(test_mode),
       .gated_clock(gated_clock)
     );

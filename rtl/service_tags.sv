@@ -8,7 +8,7 @@ module service_tags #(
   input  logic                          weight_write,
   input  logic [3:0]                    weight_write_ingress,
 
-  input  logic [3:0]                    grant_ingress,
+  input  logic [11:0]                   grant_target,
   input  logic [3:0]                    grant_weight,
   input  logic [8:0]                    grant_size,
   input  logic                          accepted,
@@ -101,54 +101,62 @@ module service_tags #(
   assign quotient = QUOTIENT_WIDTH'(product >> SHIFT);
 
   // virtual time advance
-  logic [RELATIVE_WIDTH-1:0] served;
-  logic [RELATIVE_WIDTH-1:0] advance;
-  logic [RELATIVE_WIDTH-1:0] served_base;
+  logic [RELATIVE_WIDTH-1:0]  served;
+  logic [REMAINDER_WIDTH-1:0] served_remainder;
+  logic [RELATIVE_WIDTH-1:0]  advance;
+  logic [RELATIVE_WIDTH-1:0]  served_base;
 
   always_comb begin
     served = '0;
+    served_remainder = '0;
     for (int i = 0; i < 12; i++) begin
-      served = served | (grant_ingress == 4'(i) ? relative[i] : '0);
+      served = served | ({RELATIVE_WIDTH{grant_target[i]}} & relative[i]);
+      served_remainder = served_remainder | ({REMAINDER_WIDTH{grant_target[i]}} & remainder[i]);
     end
   end
+
   assign advance = served > OFFSET ? served - OFFSET : '0;
   assign served_base = served > OFFSET ? OFFSET : served;
+
+  // weight writes and the enable restart a pair at the virtual time
+  logic [11:0] restart;
+
+  for (genvar i = 0; i < 12; i++) begin : line
+    assign restart[i] = (enabled && !was_enabled) || (weight_write && weight_write_ingress == 4'(i));
+  end
 
   // increment pipeline, from the end of the accept cycle to the end of the
   // following grant cycle
   logic                         pending_valid;
-  logic [3:0]                   pending_ingress;
+  logic [11:0]                  pending_target;
   logic [RELATIVE_WIDTH-1:0]    pending_base;
   logic [4:0]                   pending_weight;
   logic [QUOTIENT_WIDTH-1:0]    pending_quotient;
   logic [3:0]                   pending_low;
   logic [REMAINDER_WIDTH-1:0]   pending_remainder;
-  logic                         served_restart;
 
   // a weight write or enable at the same edge wins over the service
-  assign served_restart = (enabled && !was_enabled) || (weight_write && weight_write_ingress == grant_ingress);
-
   always_ff @(posedge clock) begin
     if (reset) begin
       pending_valid <= 1'b0;
     end else begin
-      pending_valid <= accepted && !served_restart;
+      pending_valid <= accepted && !(|(restart & grant_target));
     end
   end
 
   // the pipeline fields are read only with pending_valid
   always_ff @(posedge clock) begin
-    pending_ingress <= grant_ingress;
+    pending_target <= grant_target;
     pending_base <= served_base;
     pending_weight <= weight;
     pending_quotient <= quotient;
     pending_low <= scaled_low;
-    pending_remainder <= remainder[grant_ingress];
+    pending_remainder <= served_remainder;
   end
 
   // remainder and carry, in the grant cycle
   // The cost remainder is below the weight, so four bits of the product
-  // are enough. Both tag sums are formed while the carry settles.
+  // are enough. Both exact tags are formed while the carry settles.
   logic [3:0]                 product_low;
   logic [REMAINDER_WIDTH-1:0] cost_remainder;
   logic [REMAINDER_WIDTH:0]   remainder_sum;
@@ -157,7 +165,8 @@ module service_tags #(
   logic [REMAINDER_WIDTH-1:0] remainder_next;
   logic [RELATIVE_WIDTH-1:0]  exact_low;
   logic [RELATIVE_WIDTH-1:0]  exact_high;
-  logic [RELATIVE_WIDTH-1:0]  exact;
+  logic                       exact_low_below;
+  logic                       exact_high_below;
 
   assign product_low = 4'(pending_quotient[3:0] * pending_weight);
 
@@ -180,68 +189,91 @@ module service_tags #(
   assign remainder_next = REMAINDER_WIDTH'(carry ? remainder_sum - divisor : remainder_sum);
   assign exact_low = pending_base + RELATIVE_WIDTH'(pending_quotient);
   assign exact_high = exact_low + RELATIVE_WIDTH'(1);
-  assign exact = carry ? exact_high : exact_low;
+  assign exact_low_below = exact_low[RELATIVE_WIDTH-1:RELATIVE_WIDTH-2] == 2'b00;
+  assign exact_high_below = exact_high[RELATIVE_WIDTH-1:RELATIVE_WIDTH-2] == 2'b00;
 
-  // the one written tag of the cycle
-  logic [RELATIVE_WIDTH-1:0] written;
+  // stand-in tag of the served pair, at the end of the accept cycle
+  logic [RELATIVE_WIDTH-1:0] stand_in_tag;
 
-  assign written = pending_valid ? exact : served_base + stand_in;
+  assign stand_in_tag = served_base + stand_in;
 
-  logic written_below;
-
-  assign written_below = written[RELATIVE_WIDTH-1:RELATIVE_WIDTH-2] == 2'b00;
-
+  // Every tag is formed for both outcomes of the accept, and for both
+  // values of the carry, so the late accept and carry only drive the last
+  // selects. An accept and a pending exact write never meet, because they
+  // fall in opposite phases.
   for (genvar i = 0; i < 12; i++) begin : pair
-    logic                      restart;
-    logic                      served_here;
     logic                      pending_here;
-    logic                      write;
     logic [RELATIVE_WIDTH:0]   difference;
     logic                      behind;
     logic                      below;
-    logic                      raise;
-    logic                      use_written;
-    logic                      use_moved;
-    logic                      use_kept;
+    logic                      moved_below;
+    logic [RELATIVE_WIDTH-1:0] kept;
+    logic [RELATIVE_WIDTH-1:0] kept_low;
+    logic [RELATIVE_WIDTH-1:0] kept_high;
+    logic [RELATIVE_WIDTH-1:0] moved;
+    logic                      start;
+    logic                      idle;
 
-    assign restart = (enabled && !was_enabled) || (weight_write && weight_write_ingress == i);
-    assign served_here = grant_ingress == i;
-    assign pending_here = pending_valid && pending_ingress == i;
-
-    // At the end of the accept cycle the served pair takes a stand-in tag,
-    // the old tag plus an upper bound of the increment. The exact tag
-    // replaces it one cycle later, so only the next grant cycle sees it.
-    assign write = (accepted && served_here) || pending_here;
+    assign pending_here = pending_valid && pending_target[i];
+    assign start = reset || restart[i];
+    assign idle = !active[i];
 
     // a tag that falls an eighth behind stays there
     assign difference = {1'b0, relative[i]} - {1'b0, advance};
     assign behind = difference[RELATIVE_WIDTH];
 
     // idle and credit-stalled pairs are raised to the virtual time
+    assign below = relative[i][RELATIVE_WIDTH-1:RELATIVE_WIDTH-2] == 2'b00;
+    assign moved_below = behind || difference[RELATIVE_WIDTH-1:RELATIVE_WIDTH-2] == 2'b00;
+
+    // without an accept
     always_comb begin
-      if (write) begin
-        below = written_below;
-      end else if (accepted) begin
-        below = behind || difference[RELATIVE_WIDTH-1:RELATIVE_WIDTH-2] == 2'b00;
+      if (start || (idle && below)) begin
+        kept = OFFSET;
       end else begin
-        below = relative[i][RELATIVE_WIDTH-1:RELATIVE_WIDTH-2] == 2'b00;
+        kept = relative[i];
+      end
+      if (start || (idle && exact_low_below)) begin
+        kept_low = OFFSET;
+      end else begin
+        kept_low = exact_low;
+      end
+      if (start || (idle && exact_high_below)) begin
+        kept_high = OFFSET;
+      end else begin
+        kept_high = exact_high;
       end
     end
 
-    assign raise = reset || restart || (!active[i] && below && !(accepted && served_here));
-    assign use_written = write && !raise;
-    assign use_moved = accepted && !write && !behind && !raise;
-    assign use_kept = !accepted && !write && !raise;
-
-    always_ff @(posedge clock) begin
-      relative[i] <= ({RELATIVE_WIDTH{use_written}} & written)
-                   | ({RELATIVE_WIDTH{use_moved}} & difference[RELATIVE_WIDTH-1:0])
-                   | ({RELATIVE_WIDTH{use_kept}} & relative[i])
-                   | (raise ? OFFSET : '0);
+    // with an accept
+    always_comb begin
+      if (start) begin
+        moved = OFFSET;
+      end else if (grant_target[i]) begin
+        moved = stand_in_tag;
+      end else if (idle && moved_below) begin
+        moved = OFFSET;
+      end else if (behind) begin
+        moved = '0;
+      end else begin
+        moved = difference[RELATIVE_WIDTH-1:0];
+      end
     end
 
     always_ff @(posedge clock) begin
-      if (reset || restart) begin
+      if (accepted) begin
+        relative[i] <= moved;
+      end else if (!pending_here) begin
+        relative[i] <= kept;
+      end else if (carry) begin
+        relative[i] <= kept_high;
+      end else begin
+        relative[i] <= kept_low;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (start) begin
         remainder[i] <= '0;
       end else if (pending_here) begin
         remainder[i] <= remainder_next;
