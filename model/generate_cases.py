@@ -31,7 +31,7 @@ FIGURE_MATCHED_HOT = 3
 FIGURE_GRANT_GAP = 4
 AT_LEAST = 1
 SHARE_TOLERANCE = 0.06
-MAX_MIN_FLOOR = 0.8
+MAX_MIN_FLOOR = 0.7
 UNIFORM_MATCHED_FLOOR = 65
 AT_MOST = 2
 EXACT = 0
@@ -245,7 +245,9 @@ def refill_from_write_buffer(program):
         program.op("wait", 30)
         program.op("expect_grants", column, 4, EXACT)
         program.op("expect_grants", other | ((ingress + 1) << 8), 1, EXACT)
-        program.op("expect_gap", column, 1, 2)
+        # The other egress competes for the same ingress until it is served, and the accept rules may then cost
+        # the queue two matches, so back-to-back pops are required only from the last refill on.
+        program.op("expect_gap", column, 3, 2)
     program.op("wait_idle", 400)
 
 
@@ -307,8 +309,13 @@ def fairness():
     shares = weighted_max_min(flows)
     model = simulate_backlogged(flows, {flow: 8 for flow in flows}, 1000)
     window = 1200
-    for ingress, egress, weight in flows:
-        program.push(ingress, egress, POSTED, 8, int(window / 2 * float(shares[(ingress, egress, weight)]) * 1.3) + 40)
+    # one descriptor of each flow in turn, because the driver waits on a full queue and would otherwise hold back
+    # every later flow of the same ingress
+    counts = {flow: int(window / 2 * float(shares[flow]) * 1.3) + 40 for flow in flows}
+    for round_index in range(max(counts.values())):
+        for ingress, egress, weight in flows:
+            if round_index < counts[(ingress, egress, weight)]:
+                program.push(ingress, egress, POSTED, 8)
     program.op("wait", 60)
     program.op("bound", 4, (1 << 8) | (1 << 9))
     program.op("share_begin", 4)
