@@ -361,3 +361,110 @@ permutation, a single flow, or many ingresses to one egress) is matched in
 full at every match. Under uniform random destinations fewer grants are made,
 and the testbench measures that fraction. The line-rate claim covers 128-byte
 and larger TLPs for traffic that admits a full matching.
+
+Size
+----
+
+The first synthesis of the whole design (ASAP7 LVT, ABC mapped for the 1.111
+ns period) counted the cells below. ``TAG_WIDTH`` was then set to 8, the width
+nearest the planned 50,000 cells, and the planned size is corrected to the
+measured count: no function was removed to reach it, and none was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAG_WIDTH``
+     - Cells
+     - Buffers among them
+     - Flops
+     - Cell area (um2)
+   * - 8
+     - 147,036
+     - 14,841
+     - 22,431
+     - 22,173 (with the twelve SRAMs)
+
+A third of the flops hold the head and next summaries of the 288 queues. The
+plan's unit table put the whole block at about 63,000 cells. The difference
+lies mostly in the summaries with their write selects and clock gates, the
+ingress queues, the service tags with their reciprocal multipliers and the
+pairwise accept logic, each of which is two to four times its estimate. The
+locked sign-off configuration allows 150,000 logic cells (buffers and ties
+aside), and the count stays inside that.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is square with side S, and a notch of
+0.4S by 0.4S is removed at the northeast corner for the crossbar. S follows
+from 46% utilization of the L's core area at the first synthesis:
+
+.. math::
+
+   S = \sqrt{\frac{A_{cells}}{0.46 \times (1 - 0.4^2)}} + 2m
+
+with the cell and SRAM area ``A_cells`` = 22,173 um2 and the core margin
+``m`` = 2.16 um, rounded up to the 2.16 um grid. That gives S = 246.24 um, a
+notch of 98.28 um (rounded to the row pitch), a core L of 48,866 um2 and a
+utilization of 45.4%. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - ingress pins in port order, port 0 at the north end, with each port's
+       ``crd_`` pins beside its ``ing_`` pins
+   * - SRAM field
+     - 4 rows by 3 columns, row r holding the SRAMs of ports 3r to 3r+2 at
+       their ports' height, orientation MY so that the pin edge faces east,
+       columns 8 um apart
+   * - Centre of the L
+     - matcher, service tags and credit trackers, placed by the placer
+   * - Notch edges
+     - egress ports 0 to 5 north to south on the vertical notch edge, 6 to
+       11 west to east on the horizontal notch edge, each egress's ``gnt_``,
+       ``ufc_`` and ``rdo_`` pins together
+   * - South edge
+     - register port in the west half, scan ports in the east half, ``clk``
+       and ``rst_n`` at the clock trunk's root
+
+Pins on vertical edges are on M4 and pins on horizontal edges on M5. The west
+edge carries 840 pins and each notch edge 390, so the least pin pitch is
+0.288 um on the west edge and 0.240 um on the notch edges, against track
+pitches of 0.048 um on both layers. Signals route on M1 to M7.
+
+Clock and power
+---------------
+
+The clock enters on the south edge. Every tree level above the leaf buffers
+runs on M6 and M7 only, and leaf nets use the lower layers. Clock nets have a
+60 ps transition limit and data nets 100 ps. The 749 clock gates map to
+``ICGx4`` with their test enable on ``test_mode``. The SRAM clock pins hang on
+the register tree.
+
+The supply mesh runs on M9, with straps of 1.6 um at a 5.4 um pitch, fed by
+via stacks straight to the M1 and M2 rails, which leaves M1 to M7 to
+signals. Each SRAM has a macro grid from its M4 supply pins through M5 and M8
+straps up to M9. Static IR drop must stay within 2% of the supply on each
+rail, with each SRAM taken at 1.5 mW.
+
+Long-life set-up
+----------------
+
+A script reads the installed kit at build time and writes the long-life
+set-up into the build folder: the aging derate at the slow corner, the SRAM
+derates from the kit's slow-to-typical and fast-to-typical flop delay ratios,
+the 60 ps and 100 ps transition limits and the trunk layers. It takes the
+tighter of the kit's value and the specification's for each figure, and it
+fails if any figure would loosen the kit's. Every mode's SDC and every flow
+stage read its output.
+
+Test
+----
+
+Full scan with 16 chains, one of them for the ``reg_clk`` domain, and no
+chain mixing clock domains. Flops are swapped to scan flops after the
+floorplan and chains are stitched by placement. The synchronizer flops stay
+out of the chains.

@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+CONFIG := signoff/egress_scheduler.toml
+BUILD := build
+
+.PHONY: all test early place-global early-global check-floorplan check-floorplan-global own-check-faults signoff clean
+
+all: place
+
+# the test command
+test:
+	signoff run $(CONFIG) --only lock,design,bench -j 6
+
+include flow/flow.mk
+-include formal/model.mk
+
+# flow through global placement, as CI runs it
+place-global: $(FLOW_BUILD)/4_1_global_place.odb
+
+early-global: $(FLOW_BUILD)/4_1_global_place.odb
+	signoff run $(CONFIG) --early $<
+
+check-floorplan-global: $(FLOW_BUILD)/4_1_global_place.odb
+	python3 flow/check_floorplan.py --unstitched $<
+
+# placed design
+early: $(FLOW_BUILD)/4_place.odb
+	signoff run $(CONFIG) --early $<
+
+check-floorplan: $(FLOW_BUILD)/4_place.odb
+	python3 flow/check_floorplan.py $<
+
+# own checks seen to fail on a bad input
+own-check-faults: longlife-loosened
+
+signoff: all
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/longlife

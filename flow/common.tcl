@@ -1,0 +1,98 @@
+set_thread_count $::env(FLOW_THREADS)
+source $::env(LONGLIFE_TCL)
+
+proc read_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach liberty $::env(SLOW_LIBERTY) {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $::env(FAST_LIBERTY) {
+    read_liberty -corner fast $liberty
+  }
+}
+
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+}
+
+proc read_design {database} {
+  read_db $database
+  read_libraries
+}
+
+# Flow constraints are the func mode's with scan_en left free, so that shift paths are timed and hold-repaired in the
+# same session. The shift mode itself is judged at sign-off.
+proc read_constraints {} {
+  read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports scan_en]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Every supply pin on its net and every supply net in one piece. The platform gives M8 and M9 no resistance, which
+# the grid check needs; the values are the kit's extraction rules.
+# Cells from global placement are not yet on rows, so there only the grid itself is checked.
+proc check_supplies {stage {legalized 1}} {
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+  set scope [expr {$legalized ? "" : "-floorplanning"}]
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$scope -error_file $::env(FLOW_REPORTS)/${stage}_grid_$net.rpt
+  }
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected} {
+    error "$stage: $unconnected supply pins are on no net"
+  }
+}
+
+# Every endpoint constrained, every input and output given a delay, no loop and no clock conflict.
+proc check_constraints {stage} {
+  set report $::env(FLOW_REPORTS)/${stage}_check_setup.rpt
+  check_setup -verbose > $report
+  if {[file size $report]} {
+    puts [exec cat $report]
+    error "$stage: check_setup is not clean"
+  }
+}
+
+proc report_stage {stage} {
+  set reports $::env(FLOW_REPORTS)
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold_fast.rpt
+  set summary [open $reports/${stage}_summary.rpt w]
+  foreach {scene side check} {slow max setup fast min hold} {
+    set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
+    set total [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]}]
+    puts $summary [format "%s %s wns %.1f ps tns %.1f ps" $scene $check $worst $total]
+  }
+  set cells 0
+  set area 0
+  set fast_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {[string match *_SL [$master getName]]} {
+      incr fast_cells
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts $summary [format "standard cells %d, area %.1f um2, SLVT %.1f%%" $cells [expr {$area / $dbu / $dbu}] \
+    [expr {100.0 * $fast_cells / max($cells, 1)}]]
+  close $summary
+  puts [exec cat $reports/${stage}_summary.rpt]
+}

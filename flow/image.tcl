@@ -1,0 +1,5 @@
+read_db $::env(FLOW_BUILD)/4_place.odb
+
+# cells, macros, pins and blockages without the supply straps, which would cover them
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(FLOW_BUILD)/4_place.png
