@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/egress_scheduler.toml
 BUILD := build
 
-.PHONY: all test early place-global early-global check-floorplan check-floorplan-global own-check-faults signoff clean
+.PHONY: all test early early-global check-floorplan check-floorplan-global own-check-faults signoff clean
 
 all: place
 
@@ -13,14 +13,12 @@ test:
 include flow/flow.mk
 -include formal/model.mk
 
-# flow through global placement, as CI runs it
-place-global: $(FLOW_BUILD)/4_1_global_place.odb
-
-early-global: $(FLOW_BUILD)/4_1_global_place.odb
+# flow through global placement and scan stitching, as CI runs it (place-global is in flow/flow.mk)
+early-global: $(FLOW_BUILD)/4_2_scan_stitch.odb
 	signoff run $(CONFIG) --early $<
 
-check-floorplan-global: $(FLOW_BUILD)/4_1_global_place.odb
-	python3 flow/check_floorplan.py --unstitched $<
+check-floorplan-global: $(FLOW_BUILD)/4_2_scan_stitch.odb
+	python3 flow/check_floorplan.py $<
 
 # placed design
 early: $(FLOW_BUILD)/4_place.odb
