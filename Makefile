@@ -13,11 +13,15 @@ test:
 include flow/flow.mk
 -include formal/model.mk
 
-# flow through global placement and scan stitching, as CI runs it (place-global is in flow/flow.mk)
-early-global: $(FLOW_BUILD)/4_2_scan_stitch.odb
+# flow through global placement and scan stitching, as CI runs it (place-global is in flow/flow.mk), legalized
+# for the checks
+$(FLOW_BUILD)/4_2_legal.odb: $(FLOW_BUILD)/4_2_scan_stitch.odb flow/legalize.tcl
+	$(OPENROAD) -log $(FLOW_REPORTS)/4_2_legal.log flow/legalize.tcl > /dev/null
+
+early-global: $(FLOW_BUILD)/4_2_legal.odb
 	signoff run $(CONFIG) --early $<
 
-check-floorplan-global: $(FLOW_BUILD)/4_2_scan_stitch.odb
+check-floorplan-global: $(FLOW_BUILD)/4_2_legal.odb
 	python3 flow/check_floorplan.py $<
 
 # placed design

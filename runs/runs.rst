@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Figures come from the
+stage logs of the run's own build folder. A dash means that the stage was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - trial-1
+     - be79442 (earlier copy), ``TAG_WIDTH`` 10
+     - power grid; timing-driven global placement stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 185,501
+     - 25,202
+   * - lead-1
+     - be79442, ``TAG_WIDTH`` 8
+     - global placement; detailed placement stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 169,974
+     - 23,466
+   * - lead-2
+     - 545e20d
+     - global placement; scan stitch failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 198,866
+     - 25,921
+   * - lead-3
+     - c849d82
+     - see its record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 147,036
+     - 22,173
+
+Records
+-------
+
+.. toctree::
+
+   first_synthesis
+   global_placement
