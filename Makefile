@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/egress_scheduler.toml
 BUILD := build
 
-.PHONY: all test early early-global check-floorplan check-floorplan-global own-check-faults signoff clean
+.PHONY: all test early early-global layout-image check-floorplan check-floorplan-global own-check-faults signoff clean
 
 all: place
 
@@ -39,3 +39,8 @@ signoff: all
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/longlife
+
+# the picture in the README, written from the legalized global placement
+layout-image: $(FLOW_BUILD)/4_2_legal.odb flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$< LAYOUT_PNG=$(FLOW_BUILD)/layout.png $(OPENROAD) flow/layout_image.tcl > /dev/null
+	convert $(FLOW_BUILD)/layout.png -resize 480x480 -colors 64 runs/layout.png

@@ -164,3 +164,56 @@ specification, and the test or run that covers it. A run name such as
      - Class 3 is dropped and counted with no return, counters saturate and
        count the excess, and an infinite counter ignores updates.
      - ``test=errors``
+
+Later architecture changes
+--------------------------
+
+These changes were made after the review, during model checking, RTL and
+testbench work, and were reviewed in the same way against the requirements
+and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR20
+     - Flows 6 to 2, 6 to 3 and 7 to 2 at equal weights: egress 3's only
+       candidate is ingress 6, its virtual time never moves, the pair keeps a
+       lag of zero, and ingress 6 always takes egress 2. Egress 3 is masked
+       exactly in the matches where egress 2 serves ingress 7, so it is
+       declined for ever.
+     - serious
+     - An ingress prefers the next grant of an egress that it declined
+       before and has not accepted since.
+     - ``test=fairness`` (three-flow case; open against the bench's own
+       match-level model, see the README)
+   * - DR21
+     - Non-posted ordering by an enqueue number stored in the non-posted
+       descriptor deadlocks once a posted descriptor taken after a
+       non-posted one is granted first.
+     - serious
+     - The non-posted enqueue number travels with the posted and completion
+       descriptors, and the non-posted head waits while the posted head
+       carries the current non-posted grant number.
+     - message model, ``test=ordering``, ``test=link_down``
+   * - DR22
+     - The exact increment (a division by the weight) does not fit in the
+       accept cycle at the slow corner with aging.
+     - serious
+     - The served pair takes a stand-in tag that is never below the exact
+       one for one grant cycle, while the exact increment is computed over
+       two cycles.
+     - ``test=fairness`` (single-egress shares exact to 0.001)
+   * - DR23
+     - The first synthesis counted 147,036 cells against a plan of 50,000
+       (63,000 in the unit table), so the die side is 246 um, not 175 um.
+     - serious
+     - ``TAG_WIDTH`` set to 8, the planned size corrected to the count, and
+       the die derived from it. The area of the summaries and ingress queues
+       is open.
+     - first synthesis record in runs/

@@ -50,7 +50,19 @@ reached.
      - 25,921
    * - lead-3
      - c849d82
-     - see its record
+     - global placement, scan stitch; detailed placement with timing
+       repair still running at the end of this pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 147,036
+     - 22,173
+   * - ci-1
+     - d212d59
+     - global placement, scan stitch, legalized; early sign-off run and
+       floorplan check pass
      - \-
      - \-
      - \-
@@ -66,3 +78,4 @@ Records
 
    first_synthesis
    global_placement
+   ci_global_place
