@@ -30,7 +30,8 @@ with 96,329 timed endpoints::
    PASS  sdc          23 of 23 items passed, 354 s
    SIGNOFF PARTIAL egress_scheduler (not signed off): 5 passed
 
-The whole script took about 33 minutes on this machine, over the 20 minutes
-aimed at. Synthesis (about 6 minutes) and the early run (about 6 minutes) are
+Run ci-2, ``.ci/run`` on a fresh clone of commit 1e63f85 with these
+changes, passed every step (``ci: 5 passed, 0 failed``). The whole script took
+about 33 minutes on this machine, over the 20 minutes aimed at. Synthesis (about 6 minutes) and the early run (about 6 minutes) are
 the largest steps. Not judged here: timing after repair, which needs the
 detailed placement stage.

@@ -61,8 +61,19 @@ reached.
      - 22,173
    * - ci-1
      - d212d59
+     - global placement, scan stitch; floorplan check failed on the
+       unlegalized placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 147,036
+     - 22,173
+   * - ci-2
+     - 1e63f85
      - global placement, scan stitch, legalized; early sign-off run and
-       floorplan check pass
+       floorplan check pass, whole CI script passes in 33 minutes
      - \-
      - \-
      - \-
@@ -79,3 +90,4 @@ Records
    first_synthesis
    global_placement
    ci_global_place
+   detailed_placement
