@@ -59,6 +59,16 @@ reached.
      - \-
      - 147,036
      - 22,173
+   * - flow-1
+     - 545e20d, later flow scripts
+     - detailed placement, quick repair
+     - -0.702
+     - -909.4
+     - -0.005
+     - \-
+     - \-
+     - 172,146
+     - 24,203
    * - ci-1
      - d212d59
      - global placement, scan stitch; floorplan check failed on the
@@ -91,3 +101,4 @@ Records
    global_placement
    ci_global_place
    detailed_placement
+   first_placement

@@ -25,7 +25,7 @@ in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | not measured on a placed design yet | run lead-3 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | WNS -702 ps after a worst-path-only repair, with flow scripts not yet in this tree | run flow-1 |
 | Register clock, scan shift | 100 MHz, 100 MHz | constrained, early sign-off run passes | CI early run |
 | Egress line rate, 128-byte TLPs | at least 100% | 109.8% | bench `test=workload` |
 | Grant latency at an empty queue | at most 10 cycles | 6 cycles | bench `test=latency` |
@@ -62,7 +62,7 @@ Open:
 - the cell count is 2.9 times the planned 50,000; the specification corrects
   the planned size, and the summaries and ingress queues are the first place
   to look for area
-- placed timing: the detailed placement with timing repair at both corners has not finished on the full design within this pass (run lead-3)
+- placed timing: setup WNS -702 ps at the slow corner after a worst-path-only repair (run flow-1, made with flow scripts that have not landed); the worst paths are the SRAM write-mask fanout from the flush logic, an RTL fix
 - clock tree with the M6/M7 trunk and its report, routing, GDS, hand-off
   views, the whole sign-off run in both modes, the scan shift simulation, the
   four-state simulation and coverage in CI
