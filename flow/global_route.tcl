@@ -65,7 +65,10 @@ global_route -end_incremental -congestion_report_file $reports/5_2_congestion_re
 
 # setup
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
+# Each pass re-times the whole block with global-route parasitics, about three minutes at this size, so the
+# number of passes is bounded.
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75 \
+  -max_iterations $::env(GLOBAL_ROUTE_SETUP_ITERATIONS)
 
 # hold
 # Hold binds at the fast corner, where the SRAM inputs need most of the buffers. The kit's hold buffers carry the
@@ -79,15 +82,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt
 check_placement -verbose -report_file_name $reports/5_2_check_placement.rpt
 
-# overflow
-# The congestion report lists each global-routing cell that is still over capacity.
-foreach report [glob -nocomplain $reports/5_2_congestion*.rpt] {
-  if {[file size $report]} {
-    error "5_2_global_route: overflow remains, see $report"
-  }
-}
-
 global_connect
 estimate_parasitics -global_routing
 report_stage 5_2_global_route
+
+# overflow
+# The congestion reports list each global-routing cell that is still over capacity. A few cells over by a track,
+# left by the incremental routes of the repairs, are the detailed router's to resolve. More than the limit is a
+# placement problem: the stage fails, with its database written under another name for inspection.
+set overflow 0
+foreach report [glob -nocomplain $reports/5_2_congestion*.rpt] {
+  set channel [open $report]
+  set overflow [expr {$overflow + [regexp -all {violation type:} [read $channel]]}]
+  close $channel
+}
+puts "global-routing cells over capacity: $overflow (limit $::env(GLOBAL_ROUTE_OVERFLOW_LIMIT))"
+if {$overflow > $::env(GLOBAL_ROUTE_OVERFLOW_LIMIT)} {
+  write_db $::env(FLOW_BUILD)/5_2_global_route_overflow.odb
+  error "5_2_global_route: $overflow global-routing cells over capacity, see $reports/5_2_congestion*.rpt"
+}
 write_db $::env(FLOW_BUILD)/5_2_global_route.odb
