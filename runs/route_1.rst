@@ -2,13 +2,13 @@ Clock tree and global route of the reset-tree RTL
 ==================================================
 
 Run route-1 took the reset-tree RTL (commit 57bdad8, whose RTL and flow
-commands equal those of the run) from placement to a routed block. Synthesis,
+commands equal those of the run) from placement through the clock tree, and
+failed at the end of global route. Synthesis,
 floorplan, power grid, global placement, scan stitching and ``repair_design``
 came from a scratch build of the same RTL and flow scripts. From detailed
 placement on, the stages ran under make in their own build folder with
-``FLOW_THREADS`` 12 (14 for detailed routing), ``REPAIR_TNS_PERCENT`` 0 (timing
-repair on the worst path only) and ``ROUTE_ITERATIONS`` 2, to bound the run
-time at this size. The power grid of this run is the one before commit
+``FLOW_THREADS`` 12 and ``REPAIR_TNS_PERCENT`` 0 (timing repair on the worst
+path only), to bound the run time at this size. The power grid of this run is the one before commit
 386e8ee, with the via stacks that break V8.S.1-2 and M6.W.2. The egress slice
 regions of commit bfa6aa9 were not in it.
 
@@ -75,11 +75,25 @@ setup WNS read -1,684 ps at ``registers.read_data[25]``, and the worst-path
 setup repair brought it to -863.3 ps (TNS -1,459 ns, 11,158 endpoints), last
 at ``gnt_desc[311]``. That is about 475 ps worse than after the clock tree,
 and the cause (repeaters placed by the repair on long nets, or the
-global-route estimate itself) was not found. Hold repair then started on 792
-endpoints at -15.0 ps. The stage had run for over three hours when this
-record was written.
+global-route estimate itself) was not found. Hold repair then brought 792
+endpoints from -15.0 ps to +7.8 ps with 537 hold buffers.
 
-Not available at the last commit of this record: the figures after hold
-repair, the detailed route (two iterations, so markers will remain), the GDS,
-the hand-off views, the whole sign-off run and the own checks on the routed
-block.
+The stage then failed after 4 h 38 min, before it wrote its database::
+
+   Error: global_route.tcl, 88 5_2_global_route: overflow remains, see build/flow/reports/5_2_congestion.rpt
+
+The incremental route after the repairs had left 12 global-routing cells over
+capacity by one track each (horizontal, around the notch corner and the SRAM
+field, with clock trunk nets among their occupants). The stage's check
+accepted no overflow at all, and it ran ahead of ``write_db``, so the repaired
+global route was lost. Of the 4 h 38 min, 29 minutes were global routing and
+about 3 h 30 min were the 71 passes of setup repair, each of which re-times
+the block with global-route parasitics.
+
+Fix, in the global-route stage: the database is written before the overflow
+check; up to ``GLOBAL_ROUTE_OVERFLOW_LIMIT`` (50) cells over capacity are
+left to the detailed router, and a larger overflow keeps its database under
+another name; setup repair is bounded to ``GLOBAL_ROUTE_SETUP_ITERATIONS``
+(10) passes. Run route-3 repeats the global route from this run's clock-tree
+database with that stage.
+

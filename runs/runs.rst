@@ -137,15 +137,25 @@ reached.
      - 28,002 (synthesis)
    * - route-1
      - 57bdad8
-     - global route with repair (detailed route running at the last
-       commit)
+     - clock tree; global route failed on 12 cells over capacity after
+       repair, database not written
      - -0.387 (clock tree)
      - -573.7 (clock tree)
      - +0.008 (clock tree)
-     - 0
+     - 12
      - \-
      - 187,469
      - 26,557
+   * - route-2
+     - 57bdad8 (flow of 300b17d: fixed power grid, slice regions)
+     - detailed placement
+     - -0.380
+     - -451.4
+     - -0.014
+     - \-
+     - \-
+     - 192,220
+     - 26,916
    * - ci-4
      - bfa6aa9
      - CI on a fresh clone in 21 minutes: flow through global placement
@@ -173,3 +183,4 @@ Records
    grant_cycle
    route_1
    placement_regions
+   route_2
