@@ -215,7 +215,7 @@ Units
    * - ``register_port``
      - 1
      - ``reg_clk`` handshake, request toggle into the core, register decode
-       and read-back
+       and two-stage read-back
    * - wrappers
      -
      - ``descriptor_ram``, ``clock_gate``, ``synchronizer``,
@@ -296,6 +296,43 @@ still granted, at most three cycles after the core performs the write,
 because its credits were charged at the accept, and the crossbar reports it
 like any other TLP. The register port waits through those three cycles, so
 a disable and the next enable never overlap an accept in flight.
+
+Register access
+---------------
+
+The request toggle crosses into ``clk`` through three synchronizer stages.
+From the edge at which the synchronized toggle changes, the core side takes
+the steps below, one edge each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 1
+     - access fields (``write``, ``address``, ``wdata``)
+   * - 2
+     - decoded address
+   * - 3
+     - the access: written register, write strobe, error count clear, and the
+       twelve read-back slots
+   * - 4
+     - ``read_data`` and the acknowledge toggle ``seen``
+
+Edge 3 is the cycle at which the core performs the access, and it waits while
+the core is in reset or a flush is in progress. The acknowledge toggle then
+crosses into ``reg_clk`` through two stages, and ``reg_ack`` rises with
+``reg_rdata`` at the next ``reg_clk`` edge.
+
+Read-back takes two stages because its sources (the header and data credit
+counters of every egress and class, the weights, limits and error counts,
+about 2,300 bits) are spread across the die. Slot ``k`` holds the addressed
+register of egress ``k``, or of ingress ``k`` for ``DROP_COUNT``, and the
+slots are loaded together at edge 3. ``read_data`` then selects one slot, or
+bit 0 of every slot for ``ENABLE``. Every bit read therefore comes from the
+same cycle, even when a core reset or a counter event follows it. ``seen``
+toggles with ``read_data`` and not before, so ``reg_rdata`` never samples
+``read_data`` before it is loaded.
 
 Match pipeline
 --------------

@@ -147,10 +147,13 @@ module register_port (
   // reset neither repeats nor drops an access. an access waits for the end
   // of a core reset and of any flush. busy follows an ENABLE write within
   // two cycles, long before the next request can cross from reg_clk.
+  // seen toggles one edge after the access, once read_data holds its value,
+  // and no new capture is taken in that cycle because seen is still stale.
   logic capture;
   logic decoded;
+  logic gathered;
 
-  assign capture = request_synchronized != seen && !captured;
+  assign capture = request_synchronized != seen && !captured && !gathered;
   assign perform = decoded && !handshake_reset && !reset && !busy;
 
   always_ff @(posedge clock) begin
@@ -158,13 +161,18 @@ module register_port (
       seen <= 1'b0;
       captured <= 1'b0;
       decoded <= 1'b0;
+      gathered <= 1'b0;
     end else begin
+      gathered <= perform;
+      if (gathered) begin
+        seen <= !seen;
+      end
+
       if (capture) begin
         captured <= 1'b1;
       end else if (perform) begin
         captured <= 1'b0;
         decoded <= 1'b0;
-        seen <= !seen;
       end else if (captured) begin
         decoded <= 1'b1;
       end
@@ -193,8 +201,9 @@ module register_port (
   // decode
   logic [11:0] egress_select;
   logic [11:0] index_select;
-  logic [11:0] credit_select;
   logic [2:0]  class_select;
+  logic [3:0]  slot_index;
+  logic [11:0] slot_select;
   logic        weight_hit;
   logic        credit_hit;
   logic        enable_hit;
@@ -203,6 +212,17 @@ module register_port (
   logic        update_error_hit;
   logic        readout_error_hit;
   logic        write_access;
+
+  // the egress of a WEIGHT or CREDIT address, or the index of the others
+  always_comb begin
+    if (address[9:8] == 2'd0) begin
+      slot_index = address[7:4];
+    end else if (address[9:6] == 4'b0100) begin
+      slot_index = address[5:2];
+    end else begin
+      slot_index = address[3:0];
+    end
+  end
 
   logic decode_clock;
 
@@ -216,8 +236,8 @@ module register_port (
   always_ff @(posedge decode_clock) begin
     egress_select <= 12'd1 << address[7:4];
     index_select <= 12'd1 << address[3:0];
-    credit_select <= 12'd1 << address[5:2];
     class_select <= 3'd1 << address[1:0];
+    slot_select <= 12'd1 << slot_index;
     weight_hit <= address[9:8] == 2'd0 && address[7:4] < 4'd12 && address[3:0] < 4'd12;
     credit_hit <= address[9:6] == 4'b0100 && address[5:2] < 4'd12 && address[1:0] != 2'd3;
     enable_hit <= address == 10'h140;
@@ -333,46 +353,74 @@ module register_port (
     );
   end
 
-  // read-back
-  logic [3:0]  weight_row [12];
-  logic [3:0]  weight_value;
-  logic [29:0] credit_value;
-  logic [2:0]  limit_value;
-  logic [15:0] count_value;
+  // read-back, first stage
+  // each slot narrows the registers of one egress, or of one ingress for
+  // DROP_COUNT, to the addressed one beside their sources. every slot loads
+  // at the edge of the access, so read_data selects among values of that one
+  // cycle even if a core reset or a counter event follows.
+  logic [29:0] slot [12];
+
+  for (genvar e = 0; e < 12; e++) begin : read_slot
+    logic [3:0]  weight_value;
+    logic [29:0] credit_value;
+    logic [29:0] slot_value;
+
+    always_comb begin
+      weight_value = 4'd0;
+      for (int i = 0; i < 12; i++) begin
+        weight_value = weight_value | (weight[e][i] & {4{index_select[i]}});
+      end
+
+      credit_value = 30'd0;
+      for (int c = 0; c < 3; c++) begin
+        credit_value = credit_value | ({data_infinite[3*e+c], header_infinite[3*e+c], data_counts[16*(3*e+c) +: 16], header_counts[12*(3*e+c) +: 12]}
+                                       & {30{class_select[c]}});
+      end
+
+      slot_value = ({26'd0, weight_value} & {30{weight_hit}})
+                 | (credit_value & {30{credit_hit}})
+                 | ({29'd0, egress_enable[e]} & {30{enable_hit}})
+                 | ({27'd0, limit[e]} & {30{limit_hit}})
+                 | ({14'd0, drop_count[e]} & {30{drop_hit}})
+                 | ({14'd0, update_error_count[e]} & {30{update_error_hit}})
+                 | ({14'd0, readout_error_count[e]} & {30{readout_error_hit}});
+    end
+
+    logic        slot_clock;
+    logic [29:0] value;
+
+    clock_gate gate (
+      .clock(clock),
+      .enable(perform),
+      .test_enable(test_mode),
+      .gated_clock(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      value <= slot_value;
+    end
+
+    assign slot[e] = value;
+  end
+
+  // read-back, second stage
+  // an ENABLE read takes bit 0 of every slot. its address also selects slot
+  // 0, whose bit 0 is the same enable.
   logic [31:0] read_value;
 
   always_comb begin
-    weight_value = 4'd0;
-    credit_value = 30'd0;
-    limit_value = 3'd0;
-    count_value = 16'd0;
+    read_value = 32'd0;
     for (int e = 0; e < 12; e++) begin
-      weight_row[e] = 4'd0;
-      for (int i = 0; i < 12; i++) begin
-        weight_row[e] = weight_row[e] | (weight[e][i] & {4{index_select[i]}});
-      end
-      weight_value = weight_value | (weight_row[e] & {4{egress_select[e]}});
-      for (int c = 0; c < 3; c++) begin
-        credit_value = credit_value | ({data_infinite[3*e+c], header_infinite[3*e+c], data_counts[16*(3*e+c) +: 16], header_counts[12*(3*e+c) +: 12]}
-                                       & {30{credit_select[e] && class_select[c]}});
-      end
-      limit_value = limit_value | (limit[e] & {3{index_select[e]}});
-      count_value = count_value | (drop_count[e] & {16{drop_hit && index_select[e]}})
-                                | (update_error_count[e] & {16{update_error_hit && index_select[e]}})
-                                | (readout_error_count[e] & {16{readout_error_hit && index_select[e]}});
+      read_value[29:0] = read_value[29:0] | (slot[e] & {30{slot_select[e]}});
+      read_value[e] = read_value[e] | (slot[e][0] && enable_hit);
     end
-    read_value = ({28'd0, weight_value} & {32{weight_hit}})
-               | ({2'd0, credit_value} & {32{credit_hit}})
-               | ({20'd0, egress_enable} & {32{enable_hit}})
-               | ({29'd0, limit_value} & {32{limit_hit}})
-               | {16'd0, count_value};
   end
 
   logic read_clock;
 
   clock_gate read_gate (
     .clock(clock),
-    .enable(perform),
+    .enable(gathered),
     .test_enable(test_mode),
     .gated_clock(read_clock)
   );
