@@ -173,11 +173,9 @@ module ingress_queue (
 
   logic        take;
   logic        held_valid_next;
-  logic [14:0] held_next;
 
   assign take = ing_valid && ready;
   assign held_valid_next = take || (held_valid && !held_leaves);
-  assign held_next = take ? ing_desc[14:0] : held[14:0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -613,37 +611,50 @@ module ingress_queue (
   end
 
   // ready, registered from the next state
-  logic [3:0]  next_egress;
-  logic [1:0]  next_class;
-  logic        next_reserved;
-  logic        next_drop;
-  logic [4:0]  next_queue;
-  logic [23:0] next_select;
+  // the value is formed apart for a descriptor being taken and for the held
+  // one, and take selects last, to keep ing_valid and ing_desc off the held
+  // mux. the egress is decoded with compares, because resource sharing would
+  // merge two shifts back behind a mux on take.
   logic        drop_hold_next;
+  logic [11:0] posted_accept;
+  logic [11:0] non_posted_accept;
 
-  assign next_egress = held_next[3:0];
-  assign next_class = held_next[5:4];
-  assign next_reserved = next_class == 2'd3;
-  assign next_queue = next_class == 2'd1 ? {1'b0, next_egress} + 5'd12 : {1'b0, next_egress};
-  assign next_select = decode(next_queue);
   assign drop_hold_next = (drop_leave && !held_reserved) || (drop_hold_valid && !drop_taken);
 
-  always_comb begin
-    next_drop = next_reserved || next_egress > 4'd11 || held_next[14:6] > 9'd256;
-    if (next_egress <= 4'd11 && !egress_enable[next_egress]) begin
-      next_drop = 1'b1;
-    end
+  // outcome by egress, a drop if disabled
+  for (genvar e = 0; e < 12; e++) begin : accept
+    assign posted_accept[e] = egress_enable[e] ? !full_after[e] : !drop_hold_next;
+    assign non_posted_accept[e] = egress_enable[e] ? !full_after[e + 12] : !drop_hold_next;
   end
+
+  function automatic logic ready_after(input logic [14:0] entry, input logic [11:0] posted, input logic [11:0] non_posted,
+                                       input logic drop_busy);
+    logic [11:0] port;
+    logic        result;
+    for (int e = 0; e < 12; e++) begin
+      port[e] = entry[3:0] == 4'(e);
+    end
+    if (entry[5:4] == 2'd3) begin
+      result = 1'b1;
+    end else if (entry[3:0] > 4'd11 || entry[14:6] > 9'd256) begin
+      result = !drop_busy;
+    end else if (entry[5:4] == 2'd1) begin
+      result = (port & non_posted) != 12'd0;
+    end else begin
+      result = (port & posted) != 12'd0;
+    end
+    return result;
+  endfunction
 
   always_ff @(posedge clock) begin
     if (reset) begin
       ready <= 1'b0;
-    end else if (!held_valid_next) begin
+    end else if (take) begin
+      ready <= ready_after(ing_desc[14:0], posted_accept, non_posted_accept, drop_hold_next);
+    end else if (!held_valid || held_leaves) begin
       ready <= 1'b1;
-    end else if (next_drop) begin
-      ready <= next_reserved || !drop_hold_next;
     end else begin
-      ready <= (next_select & full_after) == 24'd0;
+      ready <= ready_after(held[14:0], posted_accept, non_posted_accept, drop_hold_next);
     end
   end
 
