@@ -82,9 +82,10 @@ SRAM_STRAP_SPACING := 0.24
 
 # placement
 PLACE_DENSITY := 0.62
-# Global placement puts each egress slice of the matcher in a region of its own, sized for this utilization and set
-# back from the notch edges by a channel for dispatch (um). MATCHER_REGIONS=0 places without them.
-MATCHER_REGIONS ?= 1
+# MATCHER_REGIONS=1 puts each egress slice of the matcher in a region of its own at global placement, sized for this
+# utilization and set back from the notch edges by a channel for dispatch (um). It is off because, after the clock
+# tree, the regions cost total slack, cells and clock transition for no gain on the worst path.
+MATCHER_REGIONS ?= 0
 MATCHER_REGION_UTILIZATION := 0.55
 MATCHER_REGION_GAP := 6.0
 # Timing-driven and routability-driven global placement (-timing_driven -routability_driven) each add a repair

@@ -118,7 +118,7 @@ checks moves cells by 0.3 um on average and by 70.6 um at most, against
 Not run: electrical and timing repair, the clock tree and routing with the
 regions, so no repaired timing exists for them, and the routing congestion
 from the added wire is not checked.
-The regions are on by default (``MATCHER_REGIONS`` 1). The next full run is
-to be judged against one with ``MATCHER_REGIONS=0`` at global route, because
-the 40% of added wire may cost more in repair buffers and congestion than
-the shorter slices save.
+The regions were then on by default (``MATCHER_REGIONS`` 1), to be judged
+against a run without them, because the 40% of added wire may cost more in
+repair buffers and congestion than the shorter slices save. Run route-2 made
+that comparison through the clock tree, and the regions are now off.

@@ -50,7 +50,47 @@ them, and end in the grant and charge registers inside the slices::
 
 The regions move the problem rather than remove it. The grant cycle reads
 every queue summary in every slice, so some of its wires cross the die
-whichever way the slices are placed. The fix lies in the RTL (a registered or
-narrower summary per slice), not in placement. Whether the regions help
-after the clock tree and at global route was not known when this record was
-written.
+whichever way the slices are placed. A registered or narrower summary for
+each slice in the RTL would address the cause.
+
+The clock tree stage then ran at ``FLOW_THREADS`` 4 in 59 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the clock tree
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+     - Cell area (um2)
+     - Worst clock transition (ps)
+   * - route-1, no regions
+     - -386.9
+     - -573.7
+     - +8.0
+     - 187,469
+     - 26,557
+     - 56.4
+   * - route-2, slice regions
+     - -400.3
+     - -755.1
+     - +8.4
+     - 202,349
+     - 28,144
+     - 81.8
+
+With the regions, 296 clock gates were cloned against 84, and 7,511 hold
+buffers went in. The worst clock transition, at the input of leaf buffer
+``clk_leaf_1103``, breaks the 60 ps limit::
+
+   worst clock transition 81.8 ps at clk_leaf_1103/A, of 26052 clock pins
+   clk slow: 24168 clock pins, latency 314.2 to 393.0 ps, mean 345.4 ps, spread 78.8 ps
+
+After the tree the regions are 13 ps worse than route-1 on the worst path
+and 181 ns worse in total negative slack, for 14,900 more cells. The run's
+global route was stopped after 50 minutes to free its cores for the routed
+pass of route-3, so nothing is known of the regions with routed wires. The
+regions are now off by default (``MATCHER_REGIONS`` 0), because nothing
+measured after the tree favours them and the clock transition breaks its
+limit with them.

@@ -148,14 +148,14 @@ reached.
      - 26,557
    * - route-2
      - 57bdad8 (flow of 300b17d: fixed power grid, slice regions)
-     - detailed placement
-     - -0.380
-     - -451.4
-     - -0.014
+     - clock tree; global route stopped by hand
+     - -0.400
+     - -755.1
+     - +0.008
      - \-
      - \-
-     - 192,220
-     - 26,916
+     - 202,349
+     - 28,144
    * - ci-4
      - bfa6aa9
      - CI on a fresh clone in 21 minutes: flow through global placement
