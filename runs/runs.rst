@@ -156,6 +156,16 @@ reached.
      - \-
      - 202,349
      - 28,144
+   * - route-4
+     - 20b49b6 (flow of 3b12148, no slice regions)
+     - detailed placement
+     - -0.304
+     - -209.6
+     - -0.014
+     - \-
+     - \-
+     - 179,036
+     - 25,620
    * - ci-4
      - bfa6aa9
      - CI on a fresh clone in 21 minutes: flow through global placement
@@ -184,3 +194,4 @@ Records
    route_1
    placement_regions
    route_2
+   route_4

@@ -1,0 +1,61 @@
+Placement of the two-stage read-back and the split ready path
+=============================================================
+
+Run route-4 took commit 3b12148 through placement, under make in its own
+build folder with ``FLOW_THREADS`` 4 and ``REPAIR_TNS_PERCENT`` 0. Its RTL
+has two changes against route-1: the register read-back in two stages
+(commit 1a5d260), and the ingress ready register formed apart for a
+descriptor being taken and for the held one (commit 20b49b6). The flow has
+the fixed power grid and no slice regions.
+
+Synthesis gave 154,413 cells (route-1: 152,850) and 23,559 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed placement
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+     - Cell area (um2)
+     - SLVT
+   * - route-1, RTL of 57bdad8
+     - -412.5
+     - -338.4
+     - -14.5
+     - 177,668
+     - 25,405
+     - 5.1%
+   * - route-4, RTL of 20b49b6
+     - -303.8
+     - -209.6
+     - -13.7
+     - 179,036
+     - 25,620
+     - 4.7%
+
+Path groups of the placed database, from a report with placement
+parasitics at the slow corner (``report_checks -format end``)::
+
+   from ing_valid and ing_desc            ingress[2].queue.ready        +64.7 ps   (route-1: -386.9 ps after the tree)
+   into any ingress ready register        ingress[8].queue.ready       -181.7 ps   from ingress[8].queue.held[3]
+   into the read-back slots               registers.read_slot[7].value  -87.8 ps   from egress[7].dispatch.enable
+   into read_data                         registers.read_data[20]      +501.9 ps
+
+The input path to ``ing_ready`` now meets. The ready register still misses
+from the held descriptor: ``held[3]`` reaches the comparison through four
+slew buffers, and ABC mapped the held branch as a chain of 25 cells because
+that branch was not its worst path at zero wire load. ``read_data`` has half
+a cycle to spare, and its slots miss only from the egress enables, which the
+placer put beside the dispatch units at the notch.
+
+The worst paths are now the credit and accept loops of the matcher::
+
+   data_counts[97]                   -> match.egress[2].tags.grant_weight[1]  -303.8 ps
+   match.egress[11].tags.grant_target[9] -> ingress[0].queue.pop_queue[3]     -302.0 ps
+   data_counts[113]                  -> match.grant_completion[0][2]         -294.5 ps
+
+The read-back's effect on global-route timing (-1,684 ps before repair in
+route-1) is not measured until this run reaches global route. The clock tree
+stage was started at the end of this record at ``FLOW_THREADS`` 4.
