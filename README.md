@@ -11,23 +11,25 @@ port and register behaviour `doc/interface.rst`.
 ![Placement of run final-1: the L outline with the crossbar notch at the northeast, the SRAM field of twelve SRAMs in the west, ingress pins on the west edge, egress pins on the notch edges, register and scan pins on the south edge](runs/layout.png)
 
 The picture shows the detailed placement of run final-1 (commit a463c6d),
-made with `flow/layout_image.tcl`. Route-1 keeps the same floorplan.
+made with `flow/layout_image.tcl`. Later runs keep the same floorplan.
 
-The design is **not signed off**. Run route-1 has taken the reset-tree RTL
-(commit 57bdad8) through placement, the clock tree with its M6/M7 trunk and
-global routing; its detailed routing, GDS and the whole sign-off run had not
-ended at the last commit, and their figures are not in this file. Placed
-timing misses by about 390 ps, and line rate under backlogged loads is short
-of its target.
+The design is **not signed off**. The latest RTL (commit 20b49b6, run
+route-4) places at setup WNS -303.8 ps, about 300 ps short of the 900 MHz
+target, with the matcher's credit and accept loops leading. No run has yet
+reached detailed routing: run route-3 repeats the global route of the older
+RTL (commit 57bdad8) from route-1's clock tree with the fixed global-route
+stage, and its detailed route, GDS and the whole sign-off run were not done at
+this commit. Line rate under backlogged loads is short of its target.
 
 ## Targets
 
-Bench figures come from the test command on commit 57bdad8 (CI on bfa6aa9
-repeats them). Layout figures name their run in `runs/runs.rst`.
+Bench figures come from the test command on commit 57bdad8; CI on commit
+3b12148, with the two later RTL changes, repeats them. Layout figures name
+their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | setup WNS -386.9 ps after the clock tree, worst-path repair only; -863.3 ps with global-route parasitics after that stage's repair | run route-1 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | setup WNS -303.8 ps after detailed placement, worst-path repair only (route-4, RTL 20b49b6); -386.9 ps after the clock tree and -863.3 ps with global-route parasitics for the older RTL (route-1) | runs route-4, route-1 |
 | Hold | no violation at the fast corner | +8.0 ps after the clock tree; -15.0 ps on 792 endpoints with global-route parasitics, before that stage's hold repair | run route-1 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
@@ -35,11 +37,11 @@ repeats them). Layout figures name their run in `runs/runs.rst`.
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 75.5% / 47.4% | bench `test=matching` |
 | Coverage | 90% of lines and branches | 99.8% / 99.1% | sign-off coverage on 57bdad8 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | sign-off mutants on 57bdad8 and 44e85ea |
-| Cells | about 50,000 | 152,850 after synthesis (within sign-off's size limit), 187,469 after the clock tree | run route-1 |
+| Cells | about 50,000 | 154,413 after synthesis and 179,036 after placement (route-4); sign-off's size limit passes on route-1's 152,850 | runs route-4, route-1 |
 | Outline | L, 1:1 box less a 40% notch | 252.72 um square less 100.98 um | run route-1 floorplan |
 | Utilization at start | 46% | 45.32% of the L's core | run route-1 floorplan |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
-| SLVT share | at most 32% | 5.7% after the clock tree | run route-1 |
+| SLVT share | at most 32% | 4.7% after placement | run route-4 |
 | Routing layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 with no overflow | run route-1 |
 | Static IR drop | 2% per rail | not measured yet | |
 | Clock trunks | M6 and M7 only | seven trunk levels of 387 `BUFx12f` placed by script, globally routed with the clock layer range M6 to M7; the trunk report needs the detailed route | run route-1 |
@@ -76,30 +78,38 @@ Open:
   under uniform random destinations): one grant-accept round per match is not
   enough; further rounds overlapped with later matches are the intended fix
   (`signoff/pending`)
-- timing: the grant and accept cycles and the descriptor input path to
-  `ing_ready` miss by 360 to 390 ps after the clock tree, with about 500 ps of
-  the grant path in wire repeaters, and global-route parasitics read 475 ps
-  worse again for a cause not yet found (`runs/route_1.rst`). Registering the
-  eligibility one cycle ahead shortened the logic but broke the size limit
-  and was set aside (`runs/grant_cycle.rst`). Regions that keep each egress
-  slice of the matcher together at global placement (commit bfa6aa9) shorten
-  the worst 200 paths by 161 um on average but add 40% of wire; they have not
-  yet run through repair, the clock tree or routing, and route-1 was placed
-  without them (`runs/placement_regions.rst`)
+- timing: after placement the matcher's credit loop (`data_counts` into the
+  grant and charge registers) and accept loop (grant into `pop_queue`) miss
+  by about 300 ps (`runs/route_4.rst`), with much of the grant path in wire
+  repeaters. The register read-back (two stages) and the input path to
+  `ing_ready` (split by `take`) are fixed in the RTL; the ready register still
+  misses by 182 ps from the held descriptor. Registering the eligibility one
+  cycle ahead broke the size limit (`runs/grant_cycle.rst`), and the egress
+  slice regions at global placement gained nothing after the clock tree and
+  broke the clock transition limit, so they are off (`runs/route_2.rst`)
+- global-route timing: with global-route parasitics route-1 read -1,684 ps
+  at the single-cycle read-back gather (now two stages, not yet globally
+  routed) and, after repair, -863 ps at the dispatch grant registers, 475 ps
+  worse than after the tree for a cause not yet found
 - the detailed route, GDS, hand-off views, the whole sign-off run in both
-  modes and the own checks on the routed block: route-1 was still in its
-  global-route repair at the last commit; detailed routing is bounded to two
-  iterations for that run, so its markers will be many
-- the power grid of route-1 predates the via-stack fix of commit 386e8ee
-  (V8.S.1-2 and M6.W.2 in the grid); the fix was checked on a grid-only
-  layout with the kit's deck, not yet through routing
+  modes and the own checks on the routed block: route-1's global route
+  failed on 12 single-track overflows after 4 h 38 min (`runs/route_1.rst`);
+  the stage now writes its database first and leaves up to 50 such cells to
+  the detailed router, bounds its setup repair to 10 passes, and run route-3
+  repeats it; hold repair at global route with global-route parasitics took
+  over an hour and a half in route-3
+- the power grid of route-1 and route-3 predates the via-stack fix of commit
+  386e8ee (V8.S.1-2 and M6.W.2 in the grid); route-2 and route-4 have the fix,
+  which was checked on a grid-only layout with the kit's deck, not yet
+  through routing
 - RTL freeze is not declared, because the timing fix changes the RTL
 - the cell count is about three times the planned 50,000; the specification
   corrects the planned size, and no function was cut
-- the flow's stages take long at this size: `repair_design` about 70 minutes
-  at placement, the clock tree stage 72 minutes, and global route with its
-  repairs over two hours
-- CI takes about 21 minutes (fresh clone of bfa6aa9, all steps passing)
+- the flow's stages take long at this size: placement about two hours at
+  four threads, the clock tree stage about an hour, and global route with its
+  repairs over four hours
+- CI takes 21 to 27 minutes (fresh clones of bfa6aa9 and 3b12148, all steps
+  passing)
 
 ## Use
 
