@@ -72,12 +72,15 @@ repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75 
 
 # hold
 # Hold binds at the fast corner, where the SRAM inputs need most of the buffers. The kit's hold buffers carry the
-# xp size code that the flow bars for weak drive, so they are offered to this repair alone.
+# xp size code that the flow bars for weak drive, so they are offered to this repair alone. On global-route
+# parasitics the repair routes every changed net again, one buffer at a time, which took over two hours for 775
+# endpoints, so it works on placement parasitics and the routes follow in one incremental pass.
 unset_dont_use $::env(HOLD_BUFFERS)
+estimate_parasitics -placement
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75
 
 # placement and routes of the repaired nets
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt
 check_placement -verbose -report_file_name $reports/5_2_check_placement.rpt
