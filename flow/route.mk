@@ -6,6 +6,7 @@ HOLD_BUFFERS := HB*xp67_ASAP7_75t_L
 ANTENNA_ROUNDS ?= 3
 GLOBAL_ROUTE_SETUP_ITERATIONS ?= 10
 GLOBAL_ROUTE_OVERFLOW_LIMIT ?= 50
+ECO_SETUP_ITERATIONS ?= 10
 ROUTE_ITERATIONS ?= 64
 
 # finishing
@@ -22,13 +23,14 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corn
   $(VIEWS_DIR)/$(DESIGN_TOP).func.$(corner).sdc $(VIEWS_DIR)/$(DESIGN_TOP).shift.$(corner).sdc)
 
 export SIGNAL_BOTTOM_LAYER ROUTE_LAYER_ADJUSTMENTS SRAM_PIN_ADJUSTMENTS HOLD_BUFFERS ANTENNA_ROUNDS ROUTE_ITERATIONS
-export GLOBAL_ROUTE_SETUP_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT
+export GLOBAL_ROUTE_SETUP_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT ECO_SETUP_ITERATIONS
 export FILL_CELLS RCX_RULES VIEWS_DIR
 
-.PHONY: global-route detail-route final gds views hand-off feed-points
+.PHONY: global-route detail-route eco final gds views hand-off feed-points
 
 global-route: $(FLOW_BUILD)/5_2_global_route.odb
 detail-route: $(FLOW_BUILD)/5_3_detail_route.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(VIEW_FILES)
@@ -48,8 +50,13 @@ $(FLOW_BUILD)/5_3_detail_route.odb: $(FLOW_BUILD)/5_2_global_route.odb $(FLOW_DI
 	$(call run_stage,5_3_detail_route,$(FLOW_DIR)/detail_route.tcl,$@)
 	$(call check_log,$(FLOW_REPORTS)/5_3_detail_route.log,$@)
 
+# hold and setup repair on the extracted routed block, and the changed nets routed again
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb $(FLOW_DIR)/eco.tcl
+	$(call run_stage,5_4_eco,$(FLOW_DIR)/eco.tcl,$@)
+	$(call check_log,$(FLOW_REPORTS)/5_4_eco.log,$@)
+
 # The database is written ahead of extraction, so a failure after that point removes it too.
-$(FINAL_FILES) &: $(FLOW_BUILD)/5_3_detail_route.odb $(FLOW_DIR)/finish.tcl | $(VIEWS_DIR)
+$(FINAL_FILES) &: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_DIR)/finish.tcl | $(VIEWS_DIR)
 	$(call run_stage,6_final,$(FLOW_DIR)/finish.tcl,$(FINAL_FILES))
 	$(call check_log,$(FLOW_REPORTS)/6_final.log,$(FINAL_FILES))
 

@@ -1,0 +1,64 @@
+source $::env(FLOW_DIR)/common.tcl
+read_design $::env(FLOW_BUILD)/5_3_detail_route.odb
+set ::clock_tree_built 1
+read_constraints
+set build $::env(FLOW_BUILD)
+set reports $::env(FLOW_REPORTS)
+set block [ord::get_db_block]
+
+# parasitics of the routed block
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/5_4_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_4_routed.spef
+}
+report_stage 5_4_routed
+
+# cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+# New and resized cells get estimated wires until the router has connected them.
+global_route -start_incremental
+unset_dont_use $::env(HOLD_BUFFERS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75 \
+  -max_iterations $::env(ECO_SETUP_ITERATIONS)
+detailed_placement
+
+# wires of every net on a new, resized or moved cell
+# The detailed router keeps a net's wire as it stands, so a net whose pins changed is routed again from its guides.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "5_4_eco: [dict size $changed_nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
+
+# detailed route of the changed nets
+detailed_route -output_drc $reports/5_4_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+if {![design_is_routed -verbose]} {
+  error "5_4_eco: some nets are not routed"
+}
+
+write_db $build/5_4_eco.odb

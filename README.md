@@ -127,7 +127,7 @@ needs the Debian package `rumur`.
 | `make place` | placement with timing repair at both corners |
 | `make model` | the two Murphi models |
 | `make longlife-loosened` | shows the long-life set-up refusing a kit it would loosen |
-| `make cts`, `make global-route`, `make detail-route`, `make final`, `make hand-off` | clock tree, routing, final database, GDS and views |
+| `make cts`, `make global-route`, `make detail-route`, `make eco`, `make final`, `make hand-off` | clock tree, routing, hold and setup repair on the extracted routed block with the changed nets routed again, final database, GDS and views |
 | `make feed-points` | the bump feed points on the M9 straps, written into `signoff/feed_points.toml` |
 | `make own-checks`, `make own-check-faults` | the project's own checks on the final database, and each refusing its bad input |
 | `make signoff` | every stage and the whole sign-off run |
