@@ -156,6 +156,16 @@ reached.
      - \-
      - 202,349
      - 28,144
+   * - route-3
+     - 57bdad8 (route-1's clock tree; global route of a020da1)
+     - global route; detailed route running at the last commit
+     - -1.411
+     - -904.0
+     - -0.019
+     - 12
+     - \-
+     - 191,596
+     - 27,125
    * - route-4
      - 20b49b6 (flow of 3b12148, no slice regions)
      - detailed placement
@@ -194,4 +204,5 @@ Records
    route_1
    placement_regions
    route_2
+   route_3
    route_4

@@ -1,0 +1,74 @@
+Global and detailed route of the reset-tree RTL
+===============================================
+
+Run route-3 repeated the global route of run route-1 from route-1's clock
+tree database (RTL of commit 57bdad8, the power grid before commit 386e8ee,
+no slice regions), with the global-route stage of commit a020da1: setup
+repair bounded to ten passes, and up to 50 global-routing cells over capacity
+left to the detailed router. It ran in route-1's build folder with
+``FLOW_THREADS`` 10 for global route and 14 for detailed route, and
+``REPAIR_TNS_PERCENT`` 0.
+
+Global route. The stage took 5 h 7 min. Global routing itself took 23
+minutes and gave route-1's result again (no overflow, 2,077,092 um). Slew
+repair took about an hour and twenty minutes, the ten setup passes about 50
+minutes, and hold repair about two and a half hours::
+
+   #7  rsz::RepairHold::makeHoldDelay(...)
+   #6  est::EstimateParasitics::updateParasitics()
+   #5  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #2  grt::FastRouteCore::mazeRouteMSMD(...)
+
+On global-route parasitics the hold repair routes every changed net again
+after each buffer, on one thread (the stack above is from gdb on the running
+process). It inserted 346 hold buffers for 775 endpoints at -15.0 ps.
+Commit 5bbb52d moves that repair to placement parasitics inside one
+incremental route; it has not run yet. The incremental route after the
+repairs left 12 cells over capacity by one track, as in route-1, and the
+stage went on::
+
+   global-routing cells over capacity: 12 (limit 50)
+   slow setup wns -1410.7 ps tns -903987.3 ps
+   fast hold wns -18.8 ps tns -7309.4 ps
+   standard cells 191596, area 27125.0 um2, SLVT 6.3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+   * - after global routing, before repair
+     - -451.2
+     - -711.2
+     - -144.8
+     - 187,469
+   * - after slew repair
+     - -1,684.0
+     - -1,628.9
+     - \-
+     - \-
+   * - end of stage
+     - -1,410.7
+     - -904.0
+     - -18.8
+     - 191,596
+
+Worst paths with global-route parasitics at the end of the stage::
+
+   registers.class_select[0]           -> registers.read_data[25]          -1410.7 ps
+   ingress[10].queue.ram.macro (read)  -> gnt_desc[311]                     -912.4 ps
+   scan_en (input, clk)                -> reg_rdata[27] (reg_clk)           -272.8 ps
+
+The read-back gather leads, as in route-1; commit 1a5d260 puts it in two
+stages (route-4 places ``read_data`` at +501.9 ps). The SRAM read path to the
+dispatch's grant descriptor crosses the die from the SRAM field to the notch
+with no register between. The ``scan_en`` path exists only in the flow, which
+leaves ``scan_en`` free and times it against ``reg_clk`` registers with a
+``clk`` input delay; sign-off holds ``scan_en`` constant in both modes.
+
+Detailed route. It runs with one router iteration (``ROUTE_ITERATIONS`` 1)
+and no antenna rounds, to reach a GDS sooner; the markers that remain go to
+sign-off's DRC. It had not ended at the last commit of this record.
