@@ -16,10 +16,11 @@ made with `flow/layout_image.tcl`. Later runs keep the same floorplan.
 The design is **not signed off**. The latest RTL (commit 20b49b6, run
 route-4) places at setup WNS -303.8 ps, about 300 ps short of the 900 MHz
 target, with the matcher's credit and accept loops leading. No run has yet
-reached detailed routing: run route-3 repeats the global route of the older
-RTL (commit 57bdad8) from route-1's clock tree with the fixed global-route
-stage, and its detailed route, GDS and the whole sign-off run were not done at
-this commit. Line rate under backlogged loads is short of its target.
+finished detailed routing: run route-3 took the older RTL (commit 57bdad8)
+through global route from route-1's clock tree (setup WNS -1,410.7 ps with
+global-route parasitics, hold -18.8 ps, 12 cells over capacity by a track),
+and its detailed route was running at this commit, with the GDS and the
+whole sign-off run still to follow. Line rate under backlogged loads is short of its target.
 
 ## Targets
 
@@ -30,7 +31,7 @@ their run in `runs/runs.rst`.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS with aging | setup WNS -303.8 ps after detailed placement, worst-path repair only (route-4, RTL 20b49b6); -386.9 ps after the clock tree and -863.3 ps with global-route parasitics for the older RTL (route-1) | runs route-4, route-1 |
-| Hold | no violation at the fast corner | +8.0 ps after the clock tree; -15.0 ps on 792 endpoints with global-route parasitics, before that stage's hold repair | run route-1 |
+| Hold | no violation at the fast corner | +8.0 ps after the clock tree (route-1); -18.8 ps with global-route parasitics at the end of global route (route-3) | runs route-1, route-3 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model | bench `test=fairness` |
@@ -42,7 +43,7 @@ their run in `runs/runs.rst`.
 | Utilization at start | 46% | 45.32% of the L's core | run route-1 floorplan |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 4.7% after placement | run route-4 |
-| Routing layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 with no overflow | run route-1 |
+| Routing layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7, no overflow before repair and 12 cells over by one track after it | runs route-1, route-3 |
 | Static IR drop | 2% per rail | not measured yet | |
 | Clock trunks | M6 and M7 only | seven trunk levels of 387 `BUFx12f` placed by script, globally routed with the clock layer range M6 to M7; the trunk report needs the detailed route | run route-1 |
 | Clock transition | at most 60 ps | 56.4 ps | run route-1, clock tree stage |
@@ -96,8 +97,13 @@ Open:
   failed on 12 single-track overflows after 4 h 38 min (`runs/route_1.rst`);
   the stage now writes its database first and leaves up to 50 such cells to
   the detailed router, bounds its setup repair to 10 passes, and run route-3
-  repeats it; hold repair at global route with global-route parasitics took
-  over an hour and a half in route-3
+  went through it in 5 h 7 min, two and a half hours of which were hold
+  repair on global-route parasitics (`runs/route_3.rst`); that repair now
+  works on placement parasitics, and an ECO stage repairs the extracted
+  routed block, neither run yet
+- the SRAM read path to the dispatch's `gnt_desc` reads -912 ps with
+  global-route parasitics: the descriptor handle crosses the die from the
+  SRAM field to the notch with no register between
 - the power grid of route-1 and route-3 predates the via-stack fix of commit
   386e8ee (V8.S.1-2 and M6.W.2 in the grid); route-2 and route-4 have the fix,
   which was checked on a grid-only layout with the kit's deck, not yet
