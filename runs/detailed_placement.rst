@@ -1,7 +1,7 @@
 Detailed placement with repair
 ==============================
 
-Run lead-3 (RTL of commit c849d82, ``TAG_WIDTH`` 8, ABC's default mapping)
+Run trial-4 (RTL of commit c849d82, ``TAG_WIDTH`` 8, ABC's default mapping)
 reached global placement and scan stitching like ci-1, then started the
 detailed placement stage: ``repair_design``, detailed placement, and
 ``repair_timing`` at the slow and fast corners. Its ``repair_design`` was

@@ -28,7 +28,7 @@ reached.
      - \-
      - 185,501
      - 25,202
-   * - lead-1
+   * - trial-2
      - be79442, ``TAG_WIDTH`` 8
      - global placement; detailed placement stopped
      - \-
@@ -38,7 +38,7 @@ reached.
      - \-
      - 169,974
      - 23,466
-   * - lead-2
+   * - trial-3
      - 545e20d
      - global placement; scan stitch failed
      - \-
@@ -48,7 +48,7 @@ reached.
      - \-
      - 198,866
      - 25,921
-   * - lead-3
+   * - trial-4
      - c849d82
      - global placement, scan stitch; detailed placement with timing
        repair still running at the end of this pass
