@@ -69,6 +69,17 @@ with no register between. The ``scan_en`` path exists only in the flow, which
 leaves ``scan_en`` free and times it against ``reg_clk`` registers with a
 ``clk`` input delay; sign-off holds ``scan_en`` constant in both modes.
 
-Detailed route. It runs with one router iteration (``ROUTE_ITERATIONS`` 1)
-and no antenna rounds, to reach a GDS sooner; the markers that remain go to
-sign-off's DRC. It had not ended at the last commit of this record.
+Detailed route. It ran with one router iteration (``ROUTE_ITERATIONS`` 1)
+and no antenna rounds, to reach a GDS sooner, with the markers that remain
+left to sign-off's DRC. At ``FLOW_THREADS`` 14 the kernel stopped it early in
+the first iteration, with 36 GB resident on a 47 GB machine that was also
+running another run's clock tree and a sign-off run::
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:04:42, memory = 21815.55 (MB).
+   Out of memory: Killed process 14366 (openroad.bin) total-vm:37202516kB, anon-rss:36183524kB
+
+The detailed route was started again at ``FLOW_THREADS`` 8 with nothing
+else heavy running, and had not ended at the last commit of this record.
+No GDS, hand-off view, whole sign-off run or own check on a routed block
+exists from this run yet.

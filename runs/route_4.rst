@@ -56,6 +56,43 @@ The worst paths are now the credit and accept loops of the matcher::
    match.egress[11].tags.grant_target[9] -> ingress[0].queue.pop_queue[3]     -302.0 ps
    data_counts[113]                  -> match.grant_completion[0][2]         -294.5 ps
 
+The clock tree stage then ran at ``FLOW_THREADS`` 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the clock tree
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+     - Cell area (um2)
+     - Worst clock transition (ps)
+   * - route-1, RTL of 57bdad8
+     - -386.9
+     - -573.7
+     - +8.0
+     - 187,469
+     - 26,557
+     - 56.4
+   * - route-4, RTL of 20b49b6
+     - -271.0
+     - -371.2
+     - +8.8
+     - 188,752
+     - 26,771
+     - 56.2
+
+The tree reaches 24,529 clock pins of ``clk`` between 314.5 and 373.6 ps at
+the slow corner (spread 59.0 ps), with 111 cloned clock gates and 7,559 hold
+buffers. The worst paths after the tree::
+
+   egress[2].dispatch.enable        -> ingress[2].queue.enabled[2]       -271.0 ps
+   match.egress[0].passed_next[10]  -> ingress[0].queue.pop_queue[3]     -215.9 ps
+
+The first is the enable of one egress, held in its dispatch unit at the
+notch, into the copies that every ingress queue keeps in the west; its cause
+(wire or logic on the path) was not read before this record was written.
+
 The read-back's effect on global-route timing (-1,684 ps before repair in
-route-1) is not measured until this run reaches global route. The clock tree
-stage was started at the end of this record at ``FLOW_THREADS`` 4.
+route-1) is not measured until this run reaches global route.

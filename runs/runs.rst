@@ -158,7 +158,8 @@ reached.
      - 28,144
    * - route-3
      - 57bdad8 (route-1's clock tree; global route of a020da1)
-     - global route; detailed route running at the last commit
+     - global route; detailed route stopped out of memory at 14 threads,
+       running again at 8 at the last commit
      - -1.411
      - -904.0
      - -0.019
@@ -168,14 +169,14 @@ reached.
      - 27,125
    * - route-4
      - 20b49b6 (flow of 3b12148, no slice regions)
-     - detailed placement
-     - -0.304
-     - -209.6
-     - -0.014
+     - clock tree
+     - -0.271
+     - -371.2
+     - +0.009
      - \-
      - \-
-     - 179,036
-     - 25,620
+     - 188,752
+     - 26,771
    * - ci-4
      - bfa6aa9
      - CI on a fresh clone in 21 minutes: flow through global placement

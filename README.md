@@ -14,13 +14,14 @@ The picture shows the detailed placement of run final-1 (commit a463c6d),
 made with `flow/layout_image.tcl`. Later runs keep the same floorplan.
 
 The design is **not signed off**. The latest RTL (commit 20b49b6, run
-route-4) places at setup WNS -303.8 ps, about 300 ps short of the 900 MHz
-target, with the matcher's credit and accept loops leading. No run has yet
+route-4) reads setup WNS -271.0 ps after the clock tree (-303.8 ps placed),
+short of the 900 MHz target. No run has yet
 finished detailed routing: run route-3 took the older RTL (commit 57bdad8)
 through global route from route-1's clock tree (setup WNS -1,410.7 ps with
 global-route parasitics, hold -18.8 ps, 12 cells over capacity by a track),
-and its detailed route was running at this commit, with the GDS and the
-whole sign-off run still to follow. Line rate under backlogged loads is short of its target.
+and its detailed route ran out of memory at 14 threads (36 GB); it was
+running again at 8 threads at this commit, with the GDS and the whole
+sign-off run still to follow. Line rate under backlogged loads is short of its target.
 
 ## Targets
 
@@ -30,8 +31,8 @@ their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | setup WNS -303.8 ps after detailed placement, worst-path repair only (route-4, RTL 20b49b6); -386.9 ps after the clock tree and -863.3 ps with global-route parasitics for the older RTL (route-1) | runs route-4, route-1 |
-| Hold | no violation at the fast corner | +8.0 ps after the clock tree (route-1); -18.8 ps with global-route parasitics at the end of global route (route-3) | runs route-1, route-3 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | setup WNS -271.0 ps after the clock tree and -303.8 ps after detailed placement, worst-path repair only (route-4, RTL 20b49b6); -386.9 ps after the clock tree and -863.3 ps with global-route parasitics for the older RTL (route-1) | runs route-4, route-1 |
+| Hold | no violation at the fast corner | +8.8 ps after the clock tree (route-4); -18.8 ps with global-route parasitics at the end of global route (route-3) | runs route-4, route-3 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model | bench `test=fairness` |
@@ -42,11 +43,11 @@ their run in `runs/runs.rst`.
 | Outline | L, 1:1 box less a 40% notch | 252.72 um square less 100.98 um | run route-1 floorplan |
 | Utilization at start | 46% | 45.32% of the L's core | run route-1 floorplan |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
-| SLVT share | at most 32% | 4.7% after placement | run route-4 |
+| SLVT share | at most 32% | 5.5% after the clock tree | run route-4 |
 | Routing layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7, no overflow before repair and 12 cells over by one track after it | runs route-1, route-3 |
 | Static IR drop | 2% per rail | not measured yet | |
 | Clock trunks | M6 and M7 only | seven trunk levels of 387 `BUFx12f` placed by script, globally routed with the clock layer range M6 to M7; the trunk report needs the detailed route | run route-1 |
-| Clock transition | at most 60 ps | 56.4 ps | run route-1, clock tree stage |
+| Clock transition | at most 60 ps | 56.2 ps | run route-4, clock tree stage |
 | Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the placed database of route-1 |
 | Equivalence | placed netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the placed database of route-1 |
 | Gate simulation | every bench run on both netlists | 24 of 24 | sign-off on the placed database of route-1 |
