@@ -94,5 +94,19 @@ The first is the enable of one egress, held in its dispatch unit at the
 notch, into the copies that every ingress queue keeps in the west; its cause
 (wire or logic on the path) was not read before this record was written.
 
+Sign-off's logic and layout checks that need no routing pass on the placed
+database (``signoff run ... -D final=build/flow/4_place --only
+crossings,equiv,rtl,gatesim,size,structure,placement,macros,grid``)::
+
+   PASS  placement    4 of 4 items passed, 75 s
+   PASS  size         2 of 2 items passed, 98 s
+   PASS  structure    7 of 7 items passed, 112 s
+   PASS  grid         7 of 7 items passed, 134 s
+   PASS  macros       7 of 7 items passed, 144 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  crossings    7 of 7 items passed, 677 s
+   PASS  gatesim      24 of 24 items passed, 786 s
+   PASS  rtl          6 of 6 items passed, 4616 s
+
 The read-back's effect on global-route timing (-1,684 ps before repair in
 route-1) is not measured until this run reaches global route.

@@ -48,9 +48,9 @@ their run in `runs/runs.rst`.
 | Static IR drop | 2% per rail | not measured yet | |
 | Clock trunks | M6 and M7 only | seven trunk levels of 387 `BUFx12f` placed by script, globally routed with the clock layer range M6 to M7; the trunk report needs the detailed route | run route-1 |
 | Clock transition | at most 60 ps | 56.2 ps | run route-4, clock tree stage |
-| Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the placed database of route-1 |
-| Equivalence | placed netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the placed database of route-1 |
-| Gate simulation | every bench run on both netlists | 24 of 24 | sign-off on the placed database of route-1 |
+| Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the placed database of route-4 |
+| Equivalence | placed netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the placed database of route-4 |
+| Gate simulation | every bench run on both netlists | 24 of 24 | sign-off on the placed database of route-4 |
 | Scan | 16 chains, one for `reg_clk` | 16 chains shift a pattern through in simulation | `make own-check-scan` on a stitched netlist of an earlier run |
 | Four-state reset | no control output unknown after reset | none unknown | `make own-check-four-state`, CI |
 
