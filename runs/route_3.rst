@@ -80,6 +80,14 @@ running another run's clock tree and a sign-off run::
    Out of memory: Killed process 14366 (openroad.bin) total-vm:37202516kB, anon-rss:36183524kB
 
 The detailed route was started again at ``FLOW_THREADS`` 8 with nothing
-else heavy running, and had not ended at the last commit of this record.
-No GDS, hand-off view, whole sign-off run or own check on a routed block
-exists from this run yet.
+else heavy running. Its memory grew with the work done, not with the
+threads, and reached 39 GB at 30% of the first iteration::
+
+       Completing 30% with 18077 violations.
+       elapsed time = 00:18:58, memory = 39393.15 (MB).
+
+At that rate the first iteration needs about 60 GB, more than the machine
+has, so the run was stopped. Detailed routing of the whole block in one
+process does not fit in 47 GB as set up here; swap space on the local disk,
+or a block with less wire, are the ways to try next. No GDS, hand-off view,
+whole sign-off run or own check on a routed block exists from this run.

@@ -158,8 +158,8 @@ reached.
      - 28,144
    * - route-3
      - 57bdad8 (route-1's clock tree; global route of a020da1)
-     - global route; detailed route stopped out of memory at 14 threads,
-       running again at 8 at the last commit
+     - global route; detailed route out of memory (36 GB at 10% of the
+       first iteration at 14 threads, 39 GB at 30% at 8)
      - -1.411
      - -904.0
      - -0.019

@@ -19,9 +19,9 @@ short of the 900 MHz target. No run has yet
 finished detailed routing: run route-3 took the older RTL (commit 57bdad8)
 through global route from route-1's clock tree (setup WNS -1,410.7 ps with
 global-route parasitics, hold -18.8 ps, 12 cells over capacity by a track),
-and its detailed route ran out of memory at 14 threads (36 GB); it was
-running again at 8 threads at this commit, with the GDS and the whole
-sign-off run still to follow. Line rate under backlogged loads is short of its target.
+and its detailed route ran out of memory: 39 GB at 30% of the first
+iteration at 8 threads, on a 47 GB machine. No GDS or whole sign-off run
+exists yet. Line rate under backlogged loads is short of its target.
 
 ## Targets
 
@@ -94,7 +94,9 @@ Open:
   routed) and, after repair, -863 ps at the dispatch grant registers, 475 ps
   worse than after the tree for a cause not yet found
 - the detailed route, GDS, hand-off views, the whole sign-off run in both
-  modes and the own checks on the routed block: route-1's global route
+  modes and the own checks on the routed block: the detailed router needs
+  about 60 GB for this block in one process (`runs/route_3.rst`), more than
+  the machine's 47 GB; route-1's global route
   failed on 12 single-track overflows after 4 h 38 min (`runs/route_1.rst`);
   the stage now writes its database first and leaves up to 50 such cells to
   the detailed router, bounds its setup repair to 10 passes, and run route-3
