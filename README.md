@@ -8,10 +8,11 @@ one-cycle credit loop. It is signed off at SS, 0.63 V, 100 C with a 4% aging
 derate on top of 5% OCV. The specification is `doc/specification.rst` and the
 port and register behaviour `doc/interface.rst`.
 
-![Placement of run final-1: the L outline with the crossbar notch at the northeast, the SRAM field of twelve SRAMs in the west, ingress pins on the west edge, egress pins on the notch edges, register and scan pins on the south edge](runs/layout.png)
+![Run route-4 after the clock tree: the L outline with the crossbar notch at the northeast, the SRAM field of twelve SRAMs in the west, ingress pins on the west edge, egress pins on the notch edges, register and scan pins on the south edge](runs/layout.png)
 
-The picture shows the detailed placement of run final-1 (commit a463c6d),
-made with `flow/layout_image.tcl`. Later runs keep the same floorplan.
+The picture shows run route-4 (RTL of commit 20b49b6, flow of 3b12148) after
+the clock tree, made with `flow/layout_image.tcl`
+(`make layout-image LAYOUT_SOURCE=build/flow/5_1_cts.odb`).
 
 The design is **not signed off**. The latest RTL (commit 20b49b6, run
 route-4) reads setup WNS -271.0 ps after the clock tree (-303.8 ps placed),
