@@ -91,8 +91,22 @@ buffers. The worst paths after the tree::
    match.egress[0].passed_next[10]  -> ingress[0].queue.pop_queue[3]     -215.9 ps
 
 The first is the enable of one egress, held in its dispatch unit at the
-notch, into the copies that every ingress queue keeps in the west; its cause
-(wire or logic on the path) was not read before this record was written.
+notch, into the copies that every ingress queue keeps in the west. With
+placement parasitics on the clock-tree database the path has one AND gate
+and 31 repeaters: the slew repair buffered the enable's net, whose loads lie
+across the whole die, as one chain of ``BUFx6f`` to ``BUFx12f`` with two to
+five loads at each, about 1,100 ps from the register to the last load. The
+launching register is also clocked 90 ps later than the capturing one and
+carries a 72 ps hold buffer at its output::
+
+   egress[2].dispatch.enable/QN   (SDFHx4_ASAP7_75t_SL)   493.8 ps
+   hold28542/Y                    (HB4xp67_ASAP7_75t_L)    565.6 ps
+   ... 30 buffers ...
+   _191931_/Y                     (AND2x2_ASAP7_75t_SL)   1722.2 ps
+   slack                                                  -282.7 ps
+
+A copy of the enable register for each region of loads, or a tree built for
+the net instead of a chain, would remove most of it.
 
 Sign-off's logic and layout checks that need no routing pass on the placed
 database (``signoff run ... -D final=build/flow/4_place --only

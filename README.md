@@ -81,7 +81,9 @@ Open:
   under uniform random destinations): one grant-accept round per match is not
   enough; further rounds overlapped with later matches are the intended fix
   (`signoff/pending`)
-- timing: after placement the matcher's credit loop (`data_counts` into the
+- timing: after the clock tree the worst path (-271.0 ps) is an egress
+  enable whose net across the die was buffered as one chain of 31 repeaters;
+  after placement the matcher's credit loop (`data_counts` into the
   grant and charge registers) and accept loop (grant into `pop_queue`) miss
   by about 300 ps (`runs/route_4.rst`), with much of the grant path in wire
   repeaters. The register read-back (two stages) and the input path to
