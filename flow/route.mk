@@ -14,7 +14,8 @@ FINAL_SOURCE := $(if $(filter 0,$(ECO_STAGE)),5_3_detail_route,5_4_eco)
 ROUTE_ITERATIONS ?= 64
 
 # finishing
-FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# one filler of each threshold flavour, since the placer fills beside a cell only with its own implant
+FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
