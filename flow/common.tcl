@@ -32,6 +32,16 @@ proc read_constraints {} {
   set_dont_use $::env(FLOW_DONT_USE)
 }
 
+# Slew, capacitance and fanout, with test_mode free
+# Both modes hold test_mode, which leaves its buffer chain and the reset bypass from rst_n into every region
+# constant, and repair_design passes constant nets by. Route-7 left 1,111 pins on them over the slew limit, up to
+# 858 ps. Freed for the repair, they are buffered like any other net.
+proc repair_design_free {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Every supply pin on its net and every supply net in one piece. The platform gives M8 and M9 no resistance, which
 # the grid check needs; the values are the kit's extraction rules.
 # Cells from global placement are not yet on rows, so there only the grid itself is checked.

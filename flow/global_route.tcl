@@ -63,7 +63,7 @@ report_stage 5_2_routed
 # to mend.
 if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # slew, capacitance and fanout
-  repair_design
+  repair_design_free
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt

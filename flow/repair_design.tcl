@@ -6,7 +6,7 @@ read_design $::env(FLOW_BUILD)/4_2_scan_stitch.odb slow
 read_constraints
 estimate_parasitics -placement
 
-repair_design
+repair_design_free
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
