@@ -81,7 +81,9 @@ core = block.getCoreArea()
 box_area = core.dx() * core.dy()
 margin = core.xMin()
 l_area = box_area - (core.xMax() - (inner - margin)) * (core.yMax() - (inner - margin))
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+# fillers of the finished block are left out
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                if inst.getMaster().getType() != "CORE_SPACER")
 l_utilization = cell_area / l_area
 box_utilization = cell_area / box_area
 ceiling = float(settings["UTILIZATION_CEILING"])
@@ -276,11 +278,11 @@ def clock_source(inst):
 
 
 def through_buffers(net):
-    """The net itself and every net reached from it through single-input buffers."""
+    """The net itself and every net reached from it through single-input buffers, hold buffers (HB) included."""
     nets = [net]
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
             output = [term for term in inst.getITerms() if term.isOutputSignal()][0].getNet()
             if output is not None:
                 nets += through_buffers(output)

@@ -90,7 +90,8 @@ def wire_shapes(net):
                 shapes.append(("wire", (shape.getTechLayer().getName(),), rect))
 
     # The path iterator leaves out patches, the rectangles that the router adds for minimum area, so they are
-    # decoded here. Each is an offset from the point before it.
+    # decoded here. The Python bindings cannot return a patch's offsets, so each is listed at the point that it
+    # hangs from, on its own layer, which is what the layer check needs.
     decoder = odb.dbWireDecoder()
     decoder.begin(net.getWire())
     x = y = 0
@@ -101,8 +102,7 @@ def wire_shapes(net):
         if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
             x, y = decoder.getPoint()[:2]
         elif opcode == odb.dbWireDecoder.RECT:
-            left, bottom, right, top = decoder.getRect()
-            shapes.append(("wire", (decoder.getLayer().getName(),), (x + left, y + bottom, x + right, y + top)))
+            shapes.append(("wire", (decoder.getLayer().getName(),), (x, y, x, y)))
     return shapes
 
 
