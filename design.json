@@ -1,6 +1,7 @@
 {
   "top": "egress_scheduler",
   "files": [
+    "rtl/comparison.sv",
     "rtl/clock_gate.sv",
     "rtl/credit_return.sv",
     "rtl/credit_tracker.sv",

@@ -116,8 +116,6 @@ Open:
   (`runs/notch_corner.rst`)
 - the SRAM read path to the dispatch's `gnt_desc` crosses the die from the
   SRAM field to the notch with no register between
-- the tag comparison function `below` is written twice, in `rtl/matcher.sv`
-  and `rtl/minimum_select.sv`; it belongs in one package
 - RTL freeze is not declared, because the credit loop still needs an RTL
   change
 - the cell count is about three times the planned 50,000; the specification
