@@ -314,8 +314,8 @@ the steps below, one edge each.
    * - 2
      - decoded address
    * - 3
-     - the access: written register, write strobe, error count clear, and the
-       twelve read-back slots
+     - the access: written register, write strobe, error count clear, the
+       twelve read-back slots, and the credit slot of the addressed egress
    * - 4
      - ``read_data`` and the acknowledge toggle ``seen``
 
@@ -333,6 +333,14 @@ bit 0 of every slot for ``ENABLE``. Every bit read therefore comes from the
 same cycle, even when a core reset or a counter event follows it. ``seen``
 toggles with ``read_data`` and not before, so ``reg_rdata`` never samples
 ``read_data`` before it is loaded.
+
+The credit counters are read through a slot of their own in each egress slice
+of the matcher, which holds the 30 bits of ``CREDIT`` for the class that the
+decoded address selects. It loads at every edge after edge 2 while the access
+waits, the last time at edge 3, so it holds the counters of that cycle as the
+other slots do, and ``read_data`` takes it directly. The counters then drive
+nothing outside their slice but this register, because a load at the register
+port would draw them away from the credit loop that they close.
 
 ``ENABLE`` is read by about 40 units across the die, so the register port
 keeps a copy of it for each group of readers. Every copy is written at edge 3

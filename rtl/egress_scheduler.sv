@@ -135,10 +135,9 @@ module egress_scheduler #(
   logic [1:0]   credit_write_class;
   logic [11:0]  credit_write_header;
   logic [15:0]  credit_write_data;
-  logic [431:0] header_counts;
-  logic [575:0] data_counts;
-  logic [35:0]  header_infinite;
-  logic [35:0]  data_infinite;
+  logic [11:0]  credit_read;
+  logic [2:0]   credit_read_class;
+  logic [359:0] credit_values;
   logic [11:0]  drop;
   logic [11:0]  update_error;
   logic [11:0]  readout_error;
@@ -173,10 +172,9 @@ module egress_scheduler #(
     .credit_write_class(credit_write_class),
     .credit_write_header(credit_write_header),
     .credit_write_data(credit_write_data),
-    .header_counts(header_counts),
-    .data_counts(data_counts),
-    .header_infinite(header_infinite),
-    .data_infinite(data_infinite),
+    .credit_read(credit_read),
+    .credit_read_class(credit_read_class),
+    .credit_values(credit_values),
     .drop(drop),
     .update_error(update_error),
     .readout_error(readout_error)
@@ -244,10 +242,9 @@ module egress_scheduler #(
     .credit_write_class(credit_write_class),
     .credit_write_header(credit_write_header),
     .credit_write_data(credit_write_data),
-    .header_counts(header_counts),
-    .data_counts(data_counts),
-    .header_infinite(header_infinite),
-    .data_infinite(data_infinite)
+    .credit_read(credit_read),
+    .credit_read_class(credit_read_class),
+    .credit_values(credit_values)
   );
 
   // ingress ports

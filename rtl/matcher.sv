@@ -39,10 +39,9 @@ module matcher #(
   input  logic [1:0]    credit_write_class,
   input  logic [11:0]   credit_write_header,
   input  logic [15:0]   credit_write_data,
-  output logic [431:0]  header_counts,
-  output logic [575:0]  data_counts,
-  output logic [35:0]   header_infinite,
-  output logic [35:0]   data_infinite
+  input  logic [11:0]   credit_read,
+  input  logic [2:0]    credit_read_class,
+  output logic [359:0]  credit_values
 );
 
   import comparison::below;
@@ -361,10 +360,6 @@ module matcher #(
 
     assign weight_written = weight_write_valid && weight_write_egress == 4'(e);
     assign credit_written = credit_write_valid && credit_write_egress == 4'(e);
-    assign header_counts[36*e +: 36] = header_count;
-    assign data_counts[48*e +: 48] = data_count;
-    assign header_infinite[3*e +: 3] = header_unlimited;
-    assign data_infinite[3*e +: 3] = data_unlimited;
     assign update_error[e] = update_overflow;
 
     service_tags #(
@@ -407,6 +402,36 @@ module matcher #(
       .data_infinite(data_unlimited),
       .update_error(update_overflow)
     );
+
+    // credit read-back
+    // The counters' only load outside the credit loop is this register, so
+    // they are placed in their own slice and not drawn towards the register
+    // port. It loads while a CREDIT read of this egress waits, and its last
+    // load is at the edge where the core performs the read.
+    logic [29:0] credit_value;
+    logic        credit_clock;
+    logic [29:0] credit_held;
+
+    always_comb begin
+      credit_value = 30'd0;
+      for (int c = 0; c < 3; c++) begin
+        credit_value = credit_value | ({data_unlimited[c], header_unlimited[c], data_count[16*c +: 16], header_count[12*c +: 12]}
+                                       & {30{credit_read_class[c]}});
+      end
+    end
+
+    clock_gate credit_gate (
+      .clock(clock),
+      .enable(credit_read[e]),
+      .test_enable(test_mode),
+      .gated_clock(credit_clock)
+    );
+
+    always_ff @(posedge credit_clock) begin
+      credit_held <= credit_value;
+    end
+
+    assign credit_values[30*e +: 30] = credit_held;
   end
 
   // accept

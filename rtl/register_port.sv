@@ -34,10 +34,9 @@ module register_port (
   output logic [11:0]   credit_write_header,
   output logic [15:0]   credit_write_data,
 
-  input  logic [431:0]  header_counts,
-  input  logic [575:0]  data_counts,
-  input  logic [35:0]   header_infinite,
-  input  logic [35:0]   data_infinite,
+  output logic [11:0]   credit_read,
+  output logic [2:0]    credit_read_class,
+  input  logic [359:0]  credit_values,
 
   input  logic [11:0]   drop,
   input  logic [11:0]   update_error,
@@ -377,13 +376,18 @@ module register_port (
   // each slot narrows the registers of one egress, or of one ingress for
   // DROP_COUNT, to the addressed one beside their sources. every slot loads
   // at the edge of the access, so read_data selects among values of that one
-  // cycle even if a core reset or a counter event follows.
-  logic [29:0] slot [12];
+  // cycle even if a core reset or a counter event follows. the credit
+  // counters have their own slot in each egress slice of the matcher, which
+  // holds the addressed class from the same edge.
+  logic [15:0] slot [12];
+
+  assign credit_read_class = class_select;
 
   for (genvar e = 0; e < 12; e++) begin : read_slot
     logic [3:0]  weight_value;
-    logic [29:0] credit_value;
-    logic [29:0] slot_value;
+    logic [15:0] slot_value;
+
+    assign credit_read[e] = decoded && credit_hit && slot_select[e];
 
     always_comb begin
       weight_value = 4'd0;
@@ -391,23 +395,16 @@ module register_port (
         weight_value = weight_value | (weight[e][i] & {4{index_select[i]}});
       end
 
-      credit_value = 30'd0;
-      for (int c = 0; c < 3; c++) begin
-        credit_value = credit_value | ({data_infinite[3*e+c], header_infinite[3*e+c], data_counts[16*(3*e+c) +: 16], header_counts[12*(3*e+c) +: 12]}
-                                       & {30{class_select[c]}});
-      end
-
-      slot_value = ({26'd0, weight_value} & {30{weight_hit}})
-                 | (credit_value & {30{credit_hit}})
-                 | ({29'd0, egress_enable[e]} & {30{enable_hit}})
-                 | ({27'd0, limit[e]} & {30{limit_hit}})
-                 | ({14'd0, drop_count[e]} & {30{drop_hit}})
-                 | ({14'd0, update_error_count[e]} & {30{update_error_hit}})
-                 | ({14'd0, readout_error_count[e]} & {30{readout_error_hit}});
+      slot_value = ({12'd0, weight_value} & {16{weight_hit}})
+                 | ({15'd0, egress_enable[e]} & {16{enable_hit}})
+                 | ({13'd0, limit[e]} & {16{limit_hit}})
+                 | (drop_count[e] & {16{drop_hit}})
+                 | (update_error_count[e] & {16{update_error_hit}})
+                 | (readout_error_count[e] & {16{readout_error_hit}});
     end
 
     logic        slot_clock;
-    logic [29:0] value;
+    logic [15:0] value;
 
     clock_gate gate (
       .clock(clock),
@@ -431,7 +428,8 @@ module register_port (
   always_comb begin
     read_value = 32'd0;
     for (int e = 0; e < 12; e++) begin
-      read_value[29:0] = read_value[29:0] | (slot[e] & {30{slot_select[e]}});
+      read_value[15:0] = read_value[15:0] | (slot[e] & {16{slot_select[e]}});
+      read_value[29:0] = read_value[29:0] | (credit_values[30*e +: 30] & {30{credit_hit && slot_select[e]}});
       read_value[e] = read_value[e] | (slot[e][0] && enable_hit);
     end
   end
