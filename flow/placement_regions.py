@@ -9,9 +9,6 @@ SLICE_FLOPS = [
     (re.compile(r"^match\.egress\[(\d+)\]\."), 1),
     (re.compile(r"^match\.grant_\w+\[(\d+)\]"), 1),
     (re.compile(r"^match\.ingress\[\d+\]\.non_posted_granted\[(\d+)\]"), 1),
-    (re.compile(r"^data_counts\[(\d+)\]"), 48),
-    (re.compile(r"^header_counts\[(\d+)\]"), 36),
-    (re.compile(r"^header_infinite\[(\d+)\]"), 3),
 ]
 EGRESS_PORTS = 12
 OTHER = 1 << EGRESS_PORTS
