@@ -315,7 +315,7 @@ the steps below, one edge each.
      - decoded address
    * - 3
      - the access: written register, write strobe, error count clear, the
-       twelve read-back slots, and the credit slot of the addressed egress
+       twelve read-back slots, and the credit slots in the matcher
    * - 4
      - ``read_data`` and the acknowledge toggle ``seen``
 
@@ -334,13 +334,16 @@ same cycle, even when a core reset or a counter event follows it. ``seen``
 toggles with ``read_data`` and not before, so ``reg_rdata`` never samples
 ``read_data`` before it is loaded.
 
-The credit counters are read through a slot of their own in each egress slice
-of the matcher, which holds the 30 bits of ``CREDIT`` for the class that the
-decoded address selects. It loads at every edge after edge 2 while the access
-waits, the last time at edge 3, so it holds the counters of that cycle as the
-other slots do, and ``read_data`` takes it directly. The counters then drive
-nothing outside their slice but this register, because a load at the register
-port would draw them away from the credit loop that they close.
+The credit counters are read through a slot of their own in each egress
+slice of the matcher. The slot loads at every edge and holds the 30 bits of
+``CREDIT`` for the class that the decoded address selects, or zero when the
+address is not a ``CREDIT`` address of its egress, so ``read_data`` ORs the
+twelve slots. Its select is a register of its own for each egress and class
+(``credit_read``), loaded at edge 2, so the slot holds the counters of edge 3
+as the other slots do. The counters drive nothing else outside their slice,
+because a load at the register port would draw them away from the credit loop
+that they close. The select registers drive nothing but the slots, so that
+their fanout does not draw the port's decode towards the matcher.
 
 ``ENABLE`` is read by about 40 units across the die, so the register port
 keeps a copy of it for each group of readers. Every copy is written at edge 3

@@ -135,8 +135,7 @@ module egress_scheduler #(
   logic [1:0]   credit_write_class;
   logic [11:0]  credit_write_header;
   logic [15:0]  credit_write_data;
-  logic [11:0]  credit_read;
-  logic [2:0]   credit_read_class;
+  logic [35:0]  credit_read;
   logic [359:0] credit_values;
   logic [11:0]  drop;
   logic [11:0]  update_error;
@@ -173,7 +172,6 @@ module egress_scheduler #(
     .credit_write_header(credit_write_header),
     .credit_write_data(credit_write_data),
     .credit_read(credit_read),
-    .credit_read_class(credit_read_class),
     .credit_values(credit_values),
     .drop(drop),
     .update_error(update_error),
@@ -243,7 +241,6 @@ module egress_scheduler #(
     .credit_write_header(credit_write_header),
     .credit_write_data(credit_write_data),
     .credit_read(credit_read),
-    .credit_read_class(credit_read_class),
     .credit_values(credit_values)
   );
 

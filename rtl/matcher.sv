@@ -39,8 +39,7 @@ module matcher #(
   input  logic [1:0]    credit_write_class,
   input  logic [11:0]   credit_write_header,
   input  logic [15:0]   credit_write_data,
-  input  logic [11:0]   credit_read,
-  input  logic [2:0]    credit_read_class,
+  input  logic [35:0]   credit_read,
   output logic [359:0]  credit_values
 );
 
@@ -406,28 +405,20 @@ module matcher #(
     // credit read-back
     // The counters' only load outside the credit loop is this register, so
     // they are placed in their own slice and not drawn towards the register
-    // port. It loads while a CREDIT read of this egress waits, and its last
-    // load is at the edge where the core performs the read.
+    // port. It holds zero unless the decoded address is a CREDIT address of
+    // this egress, so the register port ORs the twelve slots.
     logic [29:0] credit_value;
-    logic        credit_clock;
     logic [29:0] credit_held;
 
     always_comb begin
       credit_value = 30'd0;
       for (int c = 0; c < 3; c++) begin
         credit_value = credit_value | ({data_unlimited[c], header_unlimited[c], data_count[16*c +: 16], header_count[12*c +: 12]}
-                                       & {30{credit_read_class[c]}});
+                                       & {30{credit_read[3*e+c]}});
       end
     end
 
-    clock_gate credit_gate (
-      .clock(clock),
-      .enable(credit_read[e]),
-      .test_enable(test_mode),
-      .gated_clock(credit_clock)
-    );
-
-    always_ff @(posedge credit_clock) begin
+    always_ff @(posedge clock) begin
       credit_held <= credit_value;
     end
 

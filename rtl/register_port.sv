@@ -34,8 +34,7 @@ module register_port (
   output logic [11:0]   credit_write_header,
   output logic [15:0]   credit_write_data,
 
-  output logic [11:0]   credit_read,
-  output logic [2:0]    credit_read_class,
+  output logic [35:0]   credit_read,
   input  logic [359:0]  credit_values,
 
   input  logic [11:0]   drop,
@@ -202,7 +201,6 @@ module register_port (
   // decode
   logic [11:0] egress_select;
   logic [11:0] index_select;
-  logic [2:0]  class_select;
   logic [3:0]  slot_index;
   logic [11:0] slot_select;
   logic        weight_hit;
@@ -213,6 +211,7 @@ module register_port (
   logic        update_error_hit;
   logic        readout_error_hit;
   logic        write_access;
+  logic        credit_address;
 
   // the egress of a WEIGHT or CREDIT address, or the index of the others
   always_comb begin
@@ -224,6 +223,8 @@ module register_port (
       slot_index = address[3:0];
     end
   end
+
+  assign credit_address = address[9:6] == 4'b0100 && address[5:2] < 4'd12 && address[1:0] != 2'd3;
 
   logic decode_clock;
 
@@ -237,10 +238,9 @@ module register_port (
   always_ff @(posedge decode_clock) begin
     egress_select <= 12'd1 << address[7:4];
     index_select <= 12'd1 << address[3:0];
-    class_select <= 3'd1 << address[1:0];
     slot_select <= 12'd1 << slot_index;
     weight_hit <= address[9:8] == 2'd0 && address[7:4] < 4'd12 && address[3:0] < 4'd12;
-    credit_hit <= address[9:6] == 4'b0100 && address[5:2] < 4'd12 && address[1:0] != 2'd3;
+    credit_hit <= credit_address;
     enable_hit <= address == 10'h140;
     limit_hit <= address[9:4] == 6'h15 && address[3:0] < 4'd12;
     drop_hit <= address[9:4] == 6'h18 && address[3:0] < 4'd12;
@@ -372,22 +372,25 @@ module register_port (
     );
   end
 
+  // credit read select, by egress and class
+  // The credit counters are read back through slots in the egress slices of
+  // the matcher. These registers select them and drive nothing else, because
+  // their fanout into the slices pulls them towards the matcher, and a shared
+  // decode register would take the port's write path along.
+  always_ff @(posedge decode_clock) begin
+    credit_read <= {36{credit_address}} & (36'd1 << (3 * address[5:2] + 32'(address[1:0])));
+  end
+
   // read-back, first stage
   // each slot narrows the registers of one egress, or of one ingress for
   // DROP_COUNT, to the addressed one beside their sources. every slot loads
   // at the edge of the access, so read_data selects among values of that one
-  // cycle even if a core reset or a counter event follows. the credit
-  // counters have their own slot in each egress slice of the matcher, which
-  // holds the addressed class from the same edge.
+  // cycle even if a core reset or a counter event follows.
   logic [15:0] slot [12];
-
-  assign credit_read_class = class_select;
 
   for (genvar e = 0; e < 12; e++) begin : read_slot
     logic [3:0]  weight_value;
     logic [15:0] slot_value;
-
-    assign credit_read[e] = decoded && credit_hit && slot_select[e];
 
     always_comb begin
       weight_value = 4'd0;
@@ -429,7 +432,7 @@ module register_port (
     read_value = 32'd0;
     for (int e = 0; e < 12; e++) begin
       read_value[15:0] = read_value[15:0] | (slot[e] & {16{slot_select[e]}});
-      read_value[29:0] = read_value[29:0] | (credit_values[30*e +: 30] & {30{credit_hit && slot_select[e]}});
+      read_value[29:0] = read_value[29:0] | credit_values[30*e +: 30];
       read_value[e] = read_value[e] | (slot[e][0] && enable_hit);
     end
   end
