@@ -90,9 +90,10 @@ Open:
   3e43612 (route-6, `runs/route_6.rst`), although the change between them
   lies outside the loop. Its worst path carries 19 wire repeaters, about 650
   ps, because the credit counters also feed the register read-back on the
-  south edge and are placed away from their matcher slice. A copy of the
-  counters for the read-back is the next change. The accept loop is no
-  longer among the worst endpoints on route-6. Route-5, on the older RTL,
+  south edge and are placed away from their matcher slice. Since commit
+  c603775 the counters reach the read-back only through a slot in their own
+  slice, and no run record covers that RTL yet. The accept loop is no longer
+  among the worst endpoints on route-6. Route-5, on the older RTL,
   read -270.3 ps placed, -321.3 ps after the clock tree and -412.0 ps with
   global-route parasitics before any repair
 - two surviving mutants (29 of 30 and 19 of 20 caught, the check passes):
