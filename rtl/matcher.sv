@@ -39,31 +39,14 @@ module matcher #(
   input  logic [1:0]    credit_write_class,
   input  logic [11:0]   credit_write_header,
   input  logic [15:0]   credit_write_data,
-  output logic [431:0]  header_counts,
-  output logic [575:0]  data_counts,
-  output logic [35:0]   header_infinite,
-  output logic [35:0]   data_infinite
+  input  logic [35:0]   credit_read,
+  output logic [359:0]  credit_values
 );
+
+  import comparison::below;
 
   localparam int RELATIVE_WIDTH = TAG_WIDTH - 1;
   localparam int KEY_WIDTH = RELATIVE_WIDTH + 1;
-
-  // a below b, as a balanced tree instead of a carry chain
-  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] lower;
-    logic [15:0] same;
-    for (int k = 0; k < 16; k++) begin
-      lower[k] = !a[k] && b[k];
-      same[k] = a[k] == b[k];
-    end
-    for (int span = 1; span < 16; span = span * 2) begin
-      for (int k = 0; k + span < 16; k = k + 2 * span) begin
-        lower[k] = lower[k + span] || (same[k + span] && lower[k]);
-        same[k] = same[k + span] && same[k];
-      end
-    end
-    return lower[0];
-  endfunction
 
   // phase 0 grants, phase 1 accepts
   logic phase;
@@ -376,10 +359,6 @@ module matcher #(
 
     assign weight_written = weight_write_valid && weight_write_egress == 4'(e);
     assign credit_written = credit_write_valid && credit_write_egress == 4'(e);
-    assign header_counts[36*e +: 36] = header_count;
-    assign data_counts[48*e +: 48] = data_count;
-    assign header_infinite[3*e +: 3] = header_unlimited;
-    assign data_infinite[3*e +: 3] = data_unlimited;
     assign update_error[e] = update_overflow;
 
     service_tags #(
@@ -422,6 +401,28 @@ module matcher #(
       .data_infinite(data_unlimited),
       .update_error(update_overflow)
     );
+
+    // credit read-back
+    // The counters' only load outside the credit loop is this register, so
+    // they are placed in their own slice and not drawn towards the register
+    // port. It holds zero unless the decoded address is a CREDIT address of
+    // this egress, so the register port ORs the twelve slots.
+    logic [29:0] credit_value;
+    logic [29:0] credit_held;
+
+    always_comb begin
+      credit_value = 30'd0;
+      for (int c = 0; c < 3; c++) begin
+        credit_value = credit_value | ({data_unlimited[c], header_unlimited[c], data_count[16*c +: 16], header_count[12*c +: 12]}
+                                       & {30{credit_read[3*e+c]}});
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      credit_held <= credit_value;
+    end
+
+    assign credit_values[30*e +: 30] = credit_held;
   end
 
   // accept

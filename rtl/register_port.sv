@@ -34,10 +34,8 @@ module register_port (
   output logic [11:0]   credit_write_header,
   output logic [15:0]   credit_write_data,
 
-  input  logic [431:0]  header_counts,
-  input  logic [575:0]  data_counts,
-  input  logic [35:0]   header_infinite,
-  input  logic [35:0]   data_infinite,
+  output logic [35:0]   credit_read,
+  input  logic [359:0]  credit_values,
 
   input  logic [11:0]   drop,
   input  logic [11:0]   update_error,
@@ -203,7 +201,6 @@ module register_port (
   // decode
   logic [11:0] egress_select;
   logic [11:0] index_select;
-  logic [2:0]  class_select;
   logic [3:0]  slot_index;
   logic [11:0] slot_select;
   logic        weight_hit;
@@ -214,6 +211,7 @@ module register_port (
   logic        update_error_hit;
   logic        readout_error_hit;
   logic        write_access;
+  logic        credit_address;
 
   // the egress of a WEIGHT or CREDIT address, or the index of the others
   always_comb begin
@@ -225,6 +223,8 @@ module register_port (
       slot_index = address[3:0];
     end
   end
+
+  assign credit_address = address[9:6] == 4'b0100 && address[5:2] < 4'd12 && address[1:0] != 2'd3;
 
   logic decode_clock;
 
@@ -238,10 +238,9 @@ module register_port (
   always_ff @(posedge decode_clock) begin
     egress_select <= 12'd1 << address[7:4];
     index_select <= 12'd1 << address[3:0];
-    class_select <= 3'd1 << address[1:0];
     slot_select <= 12'd1 << slot_index;
     weight_hit <= address[9:8] == 2'd0 && address[7:4] < 4'd12 && address[3:0] < 4'd12;
-    credit_hit <= address[9:6] == 4'b0100 && address[5:2] < 4'd12 && address[1:0] != 2'd3;
+    credit_hit <= credit_address;
     enable_hit <= address == 10'h140;
     limit_hit <= address[9:4] == 6'h15 && address[3:0] < 4'd12;
     drop_hit <= address[9:4] == 6'h18 && address[3:0] < 4'd12;
@@ -373,17 +372,25 @@ module register_port (
     );
   end
 
+  // credit read select, by egress and class
+  // The credit counters are read back through slots in the egress slices of
+  // the matcher. These registers select them and drive nothing else, because
+  // their fanout into the slices pulls them towards the matcher, and a shared
+  // decode register would take the port's write path along.
+  always_ff @(posedge decode_clock) begin
+    credit_read <= {36{credit_address}} & (36'd1 << (3 * address[5:2] + 32'(address[1:0])));
+  end
+
   // read-back, first stage
   // each slot narrows the registers of one egress, or of one ingress for
   // DROP_COUNT, to the addressed one beside their sources. every slot loads
   // at the edge of the access, so read_data selects among values of that one
   // cycle even if a core reset or a counter event follows.
-  logic [29:0] slot [12];
+  logic [15:0] slot [12];
 
   for (genvar e = 0; e < 12; e++) begin : read_slot
     logic [3:0]  weight_value;
-    logic [29:0] credit_value;
-    logic [29:0] slot_value;
+    logic [15:0] slot_value;
 
     always_comb begin
       weight_value = 4'd0;
@@ -391,23 +398,16 @@ module register_port (
         weight_value = weight_value | (weight[e][i] & {4{index_select[i]}});
       end
 
-      credit_value = 30'd0;
-      for (int c = 0; c < 3; c++) begin
-        credit_value = credit_value | ({data_infinite[3*e+c], header_infinite[3*e+c], data_counts[16*(3*e+c) +: 16], header_counts[12*(3*e+c) +: 12]}
-                                       & {30{class_select[c]}});
-      end
-
-      slot_value = ({26'd0, weight_value} & {30{weight_hit}})
-                 | (credit_value & {30{credit_hit}})
-                 | ({29'd0, egress_enable[e]} & {30{enable_hit}})
-                 | ({27'd0, limit[e]} & {30{limit_hit}})
-                 | ({14'd0, drop_count[e]} & {30{drop_hit}})
-                 | ({14'd0, update_error_count[e]} & {30{update_error_hit}})
-                 | ({14'd0, readout_error_count[e]} & {30{readout_error_hit}});
+      slot_value = ({12'd0, weight_value} & {16{weight_hit}})
+                 | ({15'd0, egress_enable[e]} & {16{enable_hit}})
+                 | ({13'd0, limit[e]} & {16{limit_hit}})
+                 | (drop_count[e] & {16{drop_hit}})
+                 | (update_error_count[e] & {16{update_error_hit}})
+                 | (readout_error_count[e] & {16{readout_error_hit}});
     end
 
     logic        slot_clock;
-    logic [29:0] value;
+    logic [15:0] value;
 
     clock_gate gate (
       .clock(clock),
@@ -431,7 +431,8 @@ module register_port (
   always_comb begin
     read_value = 32'd0;
     for (int e = 0; e < 12; e++) begin
-      read_value[29:0] = read_value[29:0] | (slot[e] & {30{slot_select[e]}});
+      read_value[15:0] = read_value[15:0] | (slot[e] & {16{slot_select[e]}});
+      read_value[29:0] = read_value[29:0] | credit_values[30*e +: 30];
       read_value[e] = read_value[e] | (slot[e][0] && enable_hit);
     end
   end

@@ -90,9 +90,10 @@ Open:
   3e43612 (route-6, `runs/route_6.rst`), although the change between them
   lies outside the loop. Its worst path carries 19 wire repeaters, about 650
   ps, because the credit counters also feed the register read-back on the
-  south edge and are placed away from their matcher slice. A copy of the
-  counters for the read-back is the next change. The accept loop is no
-  longer among the worst endpoints on route-6. Route-5, on the older RTL,
+  south edge and are placed away from their matcher slice. Since commit
+  c603775 the counters reach the read-back only through a slot in their own
+  slice, and no run record covers that RTL yet. The accept loop is no longer
+  among the worst endpoints on route-6. Route-5, on the older RTL,
   read -270.3 ps placed, -321.3 ps after the clock tree and -412.0 ps with
   global-route parasitics before any repair
 - two surviving mutants (29 of 30 and 19 of 20 caught, the check passes):
@@ -116,8 +117,6 @@ Open:
   (`runs/notch_corner.rst`)
 - the SRAM read path to the dispatch's `gnt_desc` crosses the die from the
   SRAM field to the notch with no register between
-- the tag comparison function `below` is written twice, in `rtl/matcher.sv`
-  and `rtl/minimum_select.sv`; it belongs in one package
 - RTL freeze is not declared, because the credit loop still needs an RTL
   change
 - the cell count is about three times the planned 50,000; the specification
