@@ -259,6 +259,49 @@ reached.
      - \-
      - \-
      - \-
+   * - route-7
+     - 3e43612 (flow of 062b191, fillers of f73ebb7)
+     - from route-6's placement: clock tree, global route without repairs,
+       one detailed router iteration, finishing, GDS, views, whole sign-off
+       run
+     - -0.279
+     - -381.4
+     - -0.037
+     - 0
+     - 45,297 router markers
+     - 195,070
+     - 27,893
+   * - readback-1
+     - f49553a
+     - detailed placement, worst-path repair
+     - -0.215
+     - -307.7
+     - -0.014
+     - \-
+     - \-
+     - 185,659
+     - 26,770
+   * - readback-2
+     - c603775
+     - detailed placement, worst-path repair
+     - -0.275
+     - -186.1
+     - -0.015
+     - \-
+     - \-
+     - 184,738
+     - 26,732
+   * - ci-8
+     - 3921930 (credit read-back in the slices)
+     - CI on a fresh clone in 23 minutes, beside route-7's sign-off run: all
+       six steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -281,3 +324,5 @@ Records
    route_5
    matcher_loops
    route_6
+   route_7
+   credit_readback

@@ -1,0 +1,104 @@
+First routed block
+==================
+
+Run route-7 took route-6's placed database (RTL of 3e43612, flow of
+062b191) through the clock tree, global route, one detailed router
+iteration and finishing to a GDS, and then ran the whole sign-off command on
+it. It ran under make in route-6's build folder at ``FLOW_THREADS`` 12, with
+``GLOBAL_ROUTE_REPAIR=0``, ``ROUTE_ITERATIONS=1``, ``ANTENNA_ROUNDS=0``,
+``ECO_STAGE=0`` and ``REPAIR_TNS_PERCENT=0``, so that it would end within
+the day. Finishing used the filler list of commit f73ebb7, since the first
+try of the stage on a placed database stopped with ``DPL-0050`` (no SLVT
+filler).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+     - Notes
+   * - detailed placement (route-6)
+     - 3 h 25 min at 8 threads
+     - -308.6
+     - -418.3
+     - -14.1
+     - 185,177
+     - placement parasitics
+   * - clock tree
+     - 52 min
+     - -278.9
+     - -325.2
+     - +7.5
+     - 195,070
+     - 7,799 hold buffers; 27,893 um2, SLVT 5.3%
+   * - global route, no repair
+     - 12 min
+     - -256.8
+     - -364.1
+     - -39.6
+     - 195,070
+     - no overflow, 2,084,079 um
+   * - detailed route, one iteration
+     - 2 h 37 min
+     - \-
+     - \-
+     - \-
+     - 195,070
+     - 54,544 violations after the iteration, peak 47.2 GB
+   * - final, extracted
+     - 12 min to the GDS
+     - -278.9
+     - -381.4
+     - -37.4
+     - 195,070
+     - 793,051 fillers; GDS 367 MB
+
+Clock tree
+----------
+
+The trunk script placed the trunk and tap buffers, and the tree builder
+built the leaves below the taps. Latency at the slow corner runs from 312.4
+to 381.7 ps over 25,993 clock pins (spread 69.3 ps), and the SRAMs sit on
+the register tree. Two results miss the plan::
+
+   worst clock transition 112.2 ps at gnt_desc[191]$_DFF_P_/CLK, of 27861 clock pins
+   _208010_/A1                           100.00  858.44 -758.44 (VIOLATED)
+
+The output registers ``gnt_desc`` see 112.2 ps of clock transition against
+60 ps. The stage's electrical report lists 1,111 data pins over the 100 ps
+limit, up to 858 ps. They lie on the buffer chain from ``test_mode`` and on
+the reset bypass that it drives into every region (``_205397_`` is
+``NAND2(rst_n, test_mode)``), whose nets are constant under the case
+analysis of both modes, and ``repair_design`` passes constant nets by. The
+repair after setup repair, added after route-5, did not change them, and
+neither did a second one with ``test_mode`` held high. With ``test_mode``
+free, one ``repair_design`` on this stage's database (a probe session at 2
+threads) left 38 of the 1,111, all on the inputs of ``reg_clk`` leaf
+buffers (up to 168.7 ps). The flow's repairs now run that way
+(``repair_design_free`` in ``flow/common.tcl``); no run has used it yet.
+
+Global and detailed route
+-------------------------
+
+Global route ended without overflow after its rip-up passes. The worst
+paths are the matcher's credit loop, as after placement::
+
+   -256.8  data_counts[81]  ->  match.grant_relative[0][8]
+   -245.8  data_counts[81]  ->  match.egress[1].tags.grant_weight[2]
+   -238.5  match.ingress[7].queue[0].posted.summary.selected[0]  ->  match.egress[0].tags.grant_weight[3]
+
+The detailed router took 27 min for pin access and 2 h 9 min for its one
+iteration (18 h 35 min of processor time), at a peak of 47.2 GB with up to
+27 GB of swap in use, and left 45,297 markers in its report (shorts,
+metal spacing, end-of-line keep-out on M2, cut spacing), with no antenna
+violation. Wire by layer: M2 243,721 um, M3 498,654, M4 391,828, M5
+317,946, M6 163,837, M7 89,559.
+
+After extraction the worst setup path is still the credit loop (-278.9 ps)
+and hold misses by up to 37.4 ps at the fast corner (5.8 ns over its
+endpoints), since the global route's repairs were left out and no ECO
+stage ran.

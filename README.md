@@ -8,53 +8,54 @@ one-cycle credit loop. It is signed off at SS, 0.63 V, 100 C with a 4% aging
 derate on top of 5% OCV. The specification is `doc/specification.rst` and the
 port and register behaviour `doc/interface.rst`.
 
-![Run route-5 after global route: the L outline with the crossbar notch at the northeast, the SRAM field of twelve SRAMs in the west, ingress pins on the west edge, egress pins on the notch edges, register and scan pins on the south edge](runs/layout.png)
+![Run route-7, the routed block: the L outline with the crossbar notch at the northeast, the SRAM field of twelve SRAMs in the west, ingress pins on the west edge, egress pins on the notch edges, register and scan pins on the south edge](runs/layout.png)
 
-The picture shows run route-5 (RTL of commit a774c44, flow of 6b0341a) after
-global route, made with `flow/layout_image.tcl`
-(`make layout-image LAYOUT_SOURCE=build/flow/5_2_global_route.odb`).
+The picture shows run route-7's final database (RTL of commit 3e43612),
+made with `flow/layout_image.tcl` (`make layout-image ECO_STAGE=0`).
 
-The design is **not signed off**. The latest RTL (commit 3e43612, with the
-matcher's loops restructured) reads setup WNS -308.6 ps after placement (run
-route-6), and its predecessor 56b34f6 read -160.1 ps (run loops-1), short of
-the 900 MHz target by the matcher's credit loop, whose wire repeaters take
-about half the period. No run has yet finished detailed routing: run route-5
-took the RTL of a774c44 through global route without repairs (setup WNS
--412.0 ps with global-route parasitics, hold -42.7 ps, no overflow) and
-through the first router iteration (71,881 markers, 1 h 43 min, 47.7 GB at
-its peak), and was stopped before a routed database was written. No GDS or
-whole sign-off run exists yet. Line rate under backlogged loads is short of
-its target.
+The design is **not signed off**. Run route-7 (`runs/route_7.rst`) took the
+RTL of 3e43612 from its placed database through the clock tree, global
+route, one detailed router iteration and finishing to a routed database, a
+GDS and timing views, and the whole sign-off command ran on it in both
+modes. It fails on DRC (the router stopped after its first iteration with
+45,297 markers), on slack (setup -278.9 ps at SS in the matcher's credit
+loop, hold -31.5 ps at FF) and on electrical limits (11,290 pins over the
+slew limit at SS, mostly behind `test_mode`, which the flow's repairs could
+not see). The logic, function and placement checks pass on the routed
+netlist. The current RTL (commit c603775) moves the credit read-back into the
+matcher's slices and places at -275.2 ps with less than half the TNS (run
+readback-2), short of the -55 ps aim. Line rate under backlogged loads is
+short of its target.
 
 ## Targets
 
-Bench figures come from the test command in CI on commit ef5ecc3 (run
-ci-7), which repeats those of the earlier RTL. Layout figures name their run
-in `runs/runs.rst`.
+Bench figures come from the whole sign-off run on route-7 (RTL 3e43612) and
+the test command on c603775, which agree. Layout figures name their run in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | setup WNS -308.6 ps after detailed placement, worst-path repair only (route-6, RTL 3e43612), -160.1 ps on RTL 56b34f6 (loops-1); -270.3 ps placed, -321.3 ps after the clock tree and -412.0 ps with global-route parasitics before repair (route-5, RTL a774c44) | runs route-6, loops-1, route-5 |
-| Hold | no violation at the fast corner | +7.4 ps after the clock tree, -42.7 ps with global-route parasitics and no repair at global route (route-5) | run route-5 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); after placement -275.2 ps, TNS -186.1 ns on RTL c603775 (readback-2), -308.6 ps on 3e43612 (route-6) | sign-off in route-7, runs readback-2, route-6 |
+| Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model | bench `test=fairness` |
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 75.5% / 47.4% | bench `test=matching` |
-| Coverage | 90% of lines and branches | 99.8% / 99.2% | sign-off coverage on the RTL of 09c1230 with the accept-by-lag case |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the two survivors change no port, see the specification) | sign-off mutants on the RTL of 09c1230 with the accept-by-lag case |
-| Cells | about 50,000 | 162,174 after synthesis and 185,177 after placement (route-6); 189,653 after the clock tree (route-5, older RTL); sign-off's size limit passes at 146,420 logic cells on 56b34f6 | runs route-6, loops-1, route-5 |
+| Coverage | 90% of lines and branches | 99.8% / 99.2% | test command on c603775; sign-off coverage passes in route-7 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the two survivors change no port, see the specification) | test command on c603775, sign-off mutants in route-7 |
+| Cells | about 50,000 | 162,377 after synthesis and 184,738 after placement (readback-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs readback-2, route-7 |
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for 3e43612 and 56b34f6, 254.88 um less 102.06 um for a774c44 | runs route-6, loops-1, route-5 floorplan |
-| Utilization at start | 46% | 45.52% of the L's core (route-6), 45.23% (loops-1), 45.53% (route-5) | runs route-6, loops-1, route-5 floorplan |
+| Utilization at start | 46% | 45.61% of the L's core (readback-2), 45.52% (route-6); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs readback-2, route-6, route-7 |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
-| SLVT share | at most 32% | 5.4% after the clock tree | run route-5 |
-| Routing layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow in 19 rip-up passes; first router iteration on M2 to M7 with 71,881 markers | run route-5 |
-| Static IR drop | 2% per rail | not measured yet | |
-| Clock trunks | M6 and M7 only | seven trunk levels of 387 `BUFx12f` placed by script, globally routed with the clock layer range M6 to M7; the trunk report needs the detailed route | run route-1 |
-| Clock transition | at most 60 ps | 50.1 ps | run route-5, clock tree stage |
-| Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the placed database of route-4 |
-| Equivalence | placed netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the placed database of route-4 |
-| Gate simulation | every bench run on both netlists | 24 of 24 | sign-off on the placed database of route-4 |
-| Scan | 16 chains, one for `reg_clk` | 16 chains shift a pattern through in simulation | `make own-check-scan` on a stitched netlist of an earlier run |
+| SLVT share | at most 32% | 5.3% in the routed block | `make own-check-floorplan` on route-7 |
+| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 without overflow at global route; sign-off DRC fails with one router iteration (20 of 23 rule groups, 45,297 router markers) | run route-7, sign-off drc |
+| Static IR drop | 2% per rail | see the sign-off record of route-7 | sign-off in route-7 |
+| Clock trunks | M6 and M7 only | 401 trunk nets with 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes on M2 to M5 off every pin outline after detailed routing: the trunk report fails | `make trunk-report` on route-7 |
+| Clock transition | at most 60 ps | 112.2 ps at the `gnt_desc` registers after the clock tree, and up to 168.7 ps at the inputs of `reg_clk` leaf buffers | run route-7, clock tree stage |
+| Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the routed block (route-7) |
+| Equivalence | final netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the routed block (route-7) |
+| Gate simulation | every bench run on both netlists | 24 of 24 | sign-off on the routed block (route-7) |
+| Scan | 16 chains, one for `reg_clk` | 16 chains traced (15 of about 1,727 flops on `clk`, one of 73 on `reg_clk`), and each shifts a pattern through in simulation of the final netlist | `make own-check-floorplan`, `make own-check-scan` on route-7 |
 | Four-state reset | no control output unknown after reset | none unknown | `make own-check-four-state`, CI |
 
 ## Status
@@ -68,64 +69,73 @@ Closed:
 - full RTL of every unit at full size, with slot returns on `ing_free`,
   read-outs taken while an egress is disabled, every SRAM input from a
   register, a reset distribution tree with a local stage per region, enable
-  copies in every unit, and the matcher's credit and accept loops
-  restructured (commits 56b34f6 and 3e43612)
+  copies in every unit, the matcher's credit and accept loops restructured
+  (commits 56b34f6 and 3e43612), the credit read-back from a slot in each
+  matcher slice (c603775) and the tag comparison in one package
 - the self-checking testbench with its reference model: all twelve runs pass,
-  coverage and mutants pass, and gate simulation passes on the stitched netlist
+  coverage and mutants pass, and gate simulation passes on the routed netlist
 - constraints by mode with the long-life set-up, the sign-off configuration
   with every crossing listed and the package's feed points, own flow stages
   from synthesis to hand-off, CI through global placement with the early
   sign-off run and the floorplan check
-- own checks with a bad input each: scan shift simulation, four-state
-  simulation, SLVT share, the aging derate that sign-off read, the long-life
-  refusal of a loosened kit, the trunk report
+- a routed block, GDS and timing views of both modes at the slow and fast
+  corners (route-7, RTL 3e43612), and the whole sign-off run on it in both
+  modes. Its logic checks (size, structure, equivalence, RTL match,
+  crossings), function checks (bench, coverage, mutants, gate simulation),
+  placement, macros, grid, parasitics and corners pass
+- own checks on the routed block: scan shift simulation of the final netlist
+  (16 chains), four-state simulation, the floorplan check (pins, macros, 16
+  chains traced, 57.1% of the L's core, SLVT 5.3%), the aging derate that
+  sign-off read at SS (1.092), each refusing its bad input
 
 Open:
+- sign-off fails on the routed block of route-7, each miss in
+  `signoff/pending`: DRC, since the router ran one iteration of the many
+  that it needs; slack, with setup -278.9 ps at SS in the credit loop and
+  hold up to -31.5 ps at FF, since the global route's repairs and the ECO
+  stage were left out to reach a routed block within the day; electrical
+  limits, with 11,290 pins over the slew limit at SS (up to 1.02 ns), most on
+  the `test_mode` buffer chain and the reset bypass from `rst_n`, which the
+  flow's repairs passed by as constant nets (repaired with `test_mode` free
+  since b71c2a0, not yet run through the flow). See `runs/route_7.rst`
+- timing: the credit loop still misses after placement, -275.2 ps on
+  c603775 (readback-2, `runs/credit_readback.rst`). The counters now sit in
+  their slice, but every egress's weight registers lie together at the
+  notch's inner corner and the eligibility compare near the queue summaries,
+  so the loop still carries 20 repeaters. Weights kept in their own egress
+  slice are the next change
+- clock: the trunk report fails on route-7, with 12,810 trunk shapes on M2
+  to M5 after detailed routing (the router's access to the leaf buffers and
+  its repairs leave the guides), and the clock transition reaches 112.2 ps at
+  the `gnt_desc` registers and 168.7 ps at the `reg_clk` leaf buffers'
+  inputs, against 60 ps
 - line rate with every pair backlogged (52.2% with one hot ingress, 69.0%
   under uniform random destinations): one grant-accept round per match is not
   enough; further rounds overlapped with later matches are the intended fix
   (`signoff/pending`)
-- timing: the matcher's credit loop misses by 160 ps after placement on
-  commit 56b34f6 (loops-1, `runs/matcher_loops.rst`) and by 309 ps on
-  3e43612 (route-6, `runs/route_6.rst`), although the change between them
-  lies outside the loop. Its worst path carries 19 wire repeaters, about 650
-  ps, because the credit counters also feed the register read-back on the
-  south edge and are placed away from their matcher slice. Since commit
-  c603775 the counters reach the read-back only through a slot in their own
-  slice, and no run record covers that RTL yet. The accept loop is no longer
-  among the worst endpoints on route-6. Route-5, on the older RTL,
-  read -270.3 ps placed, -321.3 ps after the clock tree and -412.0 ps with
-  global-route parasitics before any repair
 - two surviving mutants (29 of 30 and 19 of 20 caught, the check passes):
   the dispatch's drain count and an ingress queue's read pointer reset, each
   of which changes nothing at the ports (the specification's Test section
   gives the reasons)
-- the twelve bench runs take 46 s one after another on an idle machine, over
-  the bench's budget of 40 s
-- the routed block, GDS, hand-off views, the whole sign-off run in both
-  modes and the own checks on the routed block. Route-5 (RTL of a774c44,
-  `runs/route_5.rst`) went from synthesis through global route in three hours
-  at 12 threads, without the global route's repairs. Its first router
-  iteration took 1 h 43 min with a 47.7 GB peak on swap and left 71,881
-  markers, and it was stopped in the second iteration, which the flow had
-  asked for by a miscount (fixed in `flow/detail_route.tcl`). A whole pass to
-  sign-off takes about seven hours at this size. Route-5's clock tree stage also left 42 nets over the slew limit
-  (fixed in the flow by commit eecc8b6, not yet run)
-- detours round the notch's inner corner remain after the clock tree (29 of
-  route-5's 40 longest); a corner keep-out and density variant cleared the
-  corner at global placement for 3.1% more wire and was not adopted
+- the twelve bench runs take 46 s one after another on an idle machine (49 s
+  in route-7's sign-off run), over the bench's budget of 40 s
+- detours round the notch's inner corner remain after the clock tree; a
+  corner keep-out and density variant was not adopted
   (`runs/notch_corner.rst`)
 - the SRAM read path to the dispatch's `gnt_desc` crosses the die from the
   SRAM field to the notch with no register between
 - RTL freeze is not declared, because the credit loop still needs an RTL
-  change
+  change. The outline that 46% utilization gives for the current RTL is
+  unchanged from 3e43612: a 259.20 um square bounding box (67,184.6 um2)
+  less a 103.68 um notch
 - the cell count is about three times the planned 50,000; the specification
   corrects the planned size, and no function was cut
-- the flow's stages take long at this size: at 12 threads route-5 took 1 h 20
-  min to placement, 55 min for the clock tree, 27 min for the global route
-  without repairs and about 1 h 40 min for one router iteration
-- CI takes 25 to 35 minutes beside flow runs (fresh clones of 6b0341a,
-  ec2a55b and ef5ecc3, all steps passing), over the aim of 20
+- the flow's stages take long at this size: at 12 threads route-7 took 52
+  min for the clock tree, 12 min for the global route without repairs, 2 h
+  37 min for pin access and one router iteration (47.2 GB peak), 12 min to
+  the GDS, and the sign-off run about two hours at 6 cores
+- CI takes 23 to 35 minutes beside flow runs (fresh clones, all steps
+  passing; last ci-8 on 3921930), over the aim of 20
 
 ## Use
 
