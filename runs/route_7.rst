@@ -102,3 +102,56 @@ After extraction the worst setup path is still the credit loop (-278.9 ps)
 and hold misses by up to 37.4 ps at the fast corner (5.8 ns over its
 endpoints), since the global route's repairs were left out and no ECO
 stage ran.
+
+Sign-off
+--------
+
+``signoff run signoff/egress_scheduler.toml -j 6 --record`` started on the
+GDS and the final database at once, while extraction and the views were
+still running, since it reads only the database, the GDS and the
+synthesized netlist. Its lines, with the time at which each check ended::
+
+   PASS  size         2 of 2 items passed, 152 s
+   PASS  structure    7 of 7 items passed, 218 s
+   PASS  bench        16 of 16 items passed, 245 s
+   PASS  coverage     3 of 3 items passed, 472 s
+   PASS  equiv        6 of 6 items passed, 725 s
+   PASS  gatesim      24 of 24 items passed, 1401 s
+   PASS  mutants      2 of 2 items passed, 1770 s
+   PASS  grid         7 of 7 items passed, 1804 s
+   PASS  placement    4 of 4 items passed, 1901 s
+   PASS  rtl          6 of 6 items passed, 3656 s
+   PASS  macros       7 of 7 items passed, 4157 s
+   PASS  crossings    7 of 7 items passed, 4311 s
+   FAIL  drc          3 of 23 items passed, 4713 s
+   PASS  parasitics   3 of 3 items passed, 5514 s
+   FAIL  electrical   4 of 13 items passed, 5514 s
+   FAIL  slack        36 of 48 items passed, 5520 s
+   PASS  corners      11 of 11 items passed, 5520 s
+
+The misses, as sign-off gives them::
+
+   fail setup/func/SS: -0.2789 ns, data_counts[81]$_SDFFCE_PN0P_/QN to match.grant_relative[0][8]$_DFF_P_/D; 4214 of 54532 endpoints miss
+   fail hold/func/FF: -0.031462 ns, egress[4].dispatch.entry[6].ingress[0]$_DFF_P_/QN to egress[4].dispatch.stage_ingress[1]$_DFF_P_/SI; 229 of 54459 endpoints miss
+   fail removal/shift/SS: -0.043218 ns, rst_n to egress[6].match_reset.stages$_DFF_PN0_/RESETN; 9 of 82 endpoints miss
+   fail output_setup/shift/SS: -0.2939 ns, rst_n to ing_ready[7]; 8 of 887 endpoints miss
+   fail slew/func/SS: 11290 pins over; worst _205408_/A 1.02 ns (at most 0.1)
+   fail capacitance/shift/SS: 2 pins over; worst _205397_/Y 55.15 fF (at most 46.08)
+   fail rule/M6.S.1: 286 of 'Min. vertical spacing between M6 : 32nm'
+
+The DRC deck ran on 136 of the die's 676 windows. The slew misses are the
+``test_mode`` chain above; ``_205408_`` lies behind ``_205397_``. Hold and
+removal misses are what the skipped repairs would have mended. Each miss
+has a row in ``signoff/pending``.
+
+Own checks on the routed block: ``make own-check-scan`` (16 chains shift a
+pattern through in simulation of the final netlist), ``own-check-four-state``,
+``own-check-floorplan`` (after the fix of commit 9514833, which follows
+chains through hold buffers and leaves fillers out of utilization: 57.1% of
+the L's core, SLVT 5.3%) and ``own-check-derate`` (late cell derate 1.092 at
+SS in both modes) pass, and each of the faults ``scan-enable-cut``,
+``scan-input-cut``, ``slvt-over-share``, ``four-state-reset-removed`` and
+``trunk-report-on-m5`` is refused. ``make trunk-report`` fails: 401 trunk
+nets carry 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes lie on
+M2 to M5 off every pin outline, most of them on tap nets near the leaf
+buffers that they drive.
