@@ -3,7 +3,7 @@ First routed block
 
 Run route-7 took route-6's placed database (RTL of 3e43612, flow of
 062b191) through the clock tree, global route, one detailed router
-iteration and finishing to a GDS, and then ran the whole sign-off command on
+iteration and finishing to a GDS, and then started the whole sign-off command on
 it. It ran under make in route-6's build folder at ``FLOW_THREADS`` 12, with
 ``GLOBAL_ROUTE_REPAIR=0``, ``ROUTE_ITERATIONS=1``, ``ANTENNA_ROUNDS=0``,
 ``ECO_STAGE=0`` and ``REPAIR_TNS_PERCENT=0``, so that it would end within
@@ -138,6 +138,12 @@ The misses, as sign-off gives them::
    fail slew/func/SS: 11290 pins over; worst _205408_/A 1.02 ns (at most 0.1)
    fail capacitance/shift/SS: 2 pins over; worst _205397_/Y 55.15 fF (at most 46.08)
    fail rule/M6.S.1: 286 of 'Min. vertical spacing between M6 : 32nm'
+
+The run had not ended after 1 h 55 min, when this record was written: the
+routing, LVS, power, IR, clocks, SDC, constrained, exceptions, goals, faults
+and record checks had not reported, and the constraint audit of the slow
+corner had been running alone for 21 min. It was stopped with the session,
+so those results are not known and the run must be repeated to its end.
 
 The DRC deck ran on 136 of the die's 676 windows. The slew misses are the
 ``test_mode`` chain above; ``_205408_`` lies behind ``_205397_``. Hold and

@@ -262,8 +262,8 @@ reached.
    * - route-7
      - 3e43612 (flow of 062b191, fillers of f73ebb7)
      - from route-6's placement: clock tree, global route without repairs,
-       one detailed router iteration, finishing, GDS, views, whole sign-off
-       run
+       one detailed router iteration, finishing, GDS, views; whole sign-off
+       run started, not ended
      - -0.279
      - -381.4
      - -0.037

@@ -16,8 +16,10 @@ made with `flow/layout_image.tcl` (`make layout-image ECO_STAGE=0`).
 The design is **not signed off**. Run route-7 (`runs/route_7.rst`) took the
 RTL of 3e43612 from its placed database through the clock tree, global
 route, one detailed router iteration and finishing to a routed database, a
-GDS and timing views, and the whole sign-off command ran on it in both
-modes. It fails on DRC (the router stopped after its first iteration with
+GDS and timing views, and the whole sign-off command was started on it in
+both modes. When these records were written it had been running for 1 h 55
+min and had not ended its routing, LVS, power, IR, clock, constraint and
+goal checks, so those results are not known. It fails on DRC (the router stopped after its first iteration with
 45,297 markers), on slack (setup -278.9 ps at SS in the matcher's credit
 loop, hold -31.5 ps at FF) and on electrical limits (11,290 pins over the
 slew limit at SS, mostly behind `test_mode`, which the flow's repairs could
@@ -79,8 +81,8 @@ Closed:
   from synthesis to hand-off, CI through global placement with the early
   sign-off run and the floorplan check
 - a routed block, GDS and timing views of both modes at the slow and fast
-  corners (route-7, RTL 3e43612), and the whole sign-off run on it in both
-  modes. Its logic checks (size, structure, equivalence, RTL match,
+  corners (route-7, RTL 3e43612). In the whole sign-off run started on it
+  in both modes, the logic checks (size, structure, equivalence, RTL match,
   crossings), function checks (bench, coverage, mutants, gate simulation),
   placement, macros, grid, parasitics and corners pass
 - own checks on the routed block: scan shift simulation of the final netlist
@@ -89,6 +91,11 @@ Closed:
   sign-off read at SS (1.092), each refusing its bad input
 
 Open:
+- the whole sign-off run on route-7 did not end before these records were
+  written: routing, LVS, power, IR, clocks, SDC, constrained paths,
+  exceptions, goals, faults and the record check had not reported after 1 h
+  55 min at 6 cores (the slow corner's constraint audit alone had run 21
+  min). It has to be run again to the end
 - sign-off fails on the routed block of route-7, each miss in
   `signoff/pending`: DRC, since the router ran one iteration of the many
   that it needs; slack, with setup -278.9 ps at SS in the credit loop and
