@@ -733,10 +733,12 @@ A root buffer beside the pin feeds two trunks. Each trunk level halves the
 leaf buffers below it across the longer side of their bounding box and places
 its buffer at their centroid, so both halves lie at the same distance from
 it. The main trunk ends in taps over at most 16 leaf buffers of registers. The
-short trunk is one level less deep and carries the leaf buffers of clock gates
-and SRAMs, whose own stage is slower by about one buffer, so every register is
-clocked through the same number of cells. A segment longer than 80 um gets
-repeaters, the same number on both branches of a level.
+short trunk is one level less deep and ends in taps of its own over at most 16
+leaf buffers of clock gates and SRAMs, whose own stage is slower by about one
+buffer, so every register is clocked through the same number of cells. The
+main trunk is made deep enough for both trunks to keep that limit, and a lone
+leaf buffer still passes one trunk buffer per level. A segment longer than
+80 um gets repeaters, the same number on both branches of a level.
 
 .. list-table::
    :header-rows: 1
@@ -758,8 +760,8 @@ repeaters, the same number on both branches of a level.
      - the SRAM's ``rclk`` and ``wclk``
      - signal layers
    * - clock gate
-     - ``ICGx4``, ``ICGx8DC`` above 16 registers
-     - up to 48 registers within a half perimeter of 20 um
+     - ``ICGx4``, ``ICGx8DC`` above 12 registers
+     - up to 32 registers within a half perimeter of 20 um
      - signal layers
 
 The 749 clock gates of the netlist keep their test enable on ``test_mode``. A

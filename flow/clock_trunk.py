@@ -148,7 +148,8 @@ def grow(prefix, drivers, depth, levels, input_net, label):
         taps.append((inst, drivers))
         return
     here = located(inst)
-    halves = split(drivers)
+    # a lone driver still passes one buffer per level, to keep its depth equal to the other trunk's
+    halves = split(drivers) if len(drivers) > 1 else [drivers]
     targets = [mean_point(half) for half in halves]
     count = max(0, math.ceil(max(distance(here, target) for target in targets) / reach) - 1)
     for index, (half, target) in enumerate(zip(halves, targets)):
@@ -266,7 +267,13 @@ for clock in CLOCK_PORTS:
     # through the same number of cells.
     main_drivers = [(*located(leaf[0]), leaf[0].findITerm("A")) for leaf in leaves if leaf[2] == "registers"]
     short_drivers = [(*located(leaf[0]), leaf[0].findITerm("A")) for leaf in leaves if leaf[2] != "registers"]
-    levels = max(0, math.ceil(math.log2(len(main_drivers) / int(settings["CLOCK_TAP_FANOUT"]))))
+    tap_fanout = int(settings["CLOCK_TAP_FANOUT"])
+    levels = max(0, math.ceil(math.log2(max(len(main_drivers), 1) / tap_fanout)))
+    # The short trunk gets taps of its own, and the main one is made deep enough for both to keep CLOCK_TAP_FANOUT.
+    # Hung on the root's repeater instead, every reg_clk leaf buffer over a clock gate shared one net along the
+    # south edge.
+    if short_drivers:
+        levels = max(levels, 1 + max(0, math.ceil(math.log2(len(short_drivers) / tap_fanout))))
     taps = []
     root, root_net = place_buffer(f"{clock}_trunk_root", trunk_master, *located(port), port_net)
     trunk_buffers.append(root)
@@ -275,10 +282,7 @@ for clock in CLOCK_PORTS:
     count = max(0, math.ceil(distance(here, target) / reach) - 1)
     start = repeat(f"{clock}_trunk_root", here, target, count, root_net)
     grow(clock, main_drivers, 0, levels, start, "")
-    if short_drivers and levels == 0:
-        for driver in short_drivers:
-            driver[2].connect(start)
-    elif short_drivers:
+    if short_drivers:
         grow(f"{clock}_short", short_drivers, 0, levels - 1, start, "")
 
     report.append(f"clock {clock}: {len(sinks)} clock pins of registers and gates, {len(macro_pins)} SRAM clock pins, "

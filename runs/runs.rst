@@ -326,3 +326,4 @@ Records
    route_6
    route_7
    credit_readback
+   clock_transition
