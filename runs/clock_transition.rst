@@ -4,7 +4,7 @@ Clock transition of the built tree
 The trunk script and the tree stage up to its built-tree report were run on
 a recent placed database of the design, with placement parasitics and the
 trunk wire of ``flow/clock_tree.tcl``, at ``FLOW_THREADS`` 4. Figures are at
-the slow corner. The repairs of the stage were not run.
+the slow corner. Of the stage's repairs only hold repair was tried.
 
 On that database the worst clock pin was a ``reg_clk`` leaf buffer input::
 
@@ -58,6 +58,9 @@ trunk buffer.
 
 Route-7 ended its tree stage at 112.2 ps on ``gnt_desc[191]``, behind a
 clone of the grant gate of egress 5, after setup repair and 7,799 hold
-buffers. That figure was not reproduced here, because the repairs were not
-run, so its cause is not established and the stage's final report must be
+buffers. Hold repair alone on the new built tree inserted 7,587 buffers,
+and detailed placement then moved 7,173 cells by at most 5.94 um, which
+left the worst clock transition at 44.8 ps with no pin over 50 ps. Hold
+buffering therefore does not explain route-7's figure. Setup repair was not
+run, so the cause is not established and the stage's final report must be
 read again on the next run.
