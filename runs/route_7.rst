@@ -139,11 +139,68 @@ The misses, as sign-off gives them::
    fail capacitance/shift/SS: 2 pins over; worst _205397_/Y 55.15 fF (at most 46.08)
    fail rule/M6.S.1: 286 of 'Min. vertical spacing between M6 : 32nm'
 
-The run had not ended after 1 h 55 min, when this record was written: the
-routing, LVS, power, IR, clocks, SDC, constrained, exceptions, goals, faults
-and record checks had not reported, and the constraint audit of the slow
-corner had been running alone for 21 min. It was stopped with the session,
-so those results are not known and the run must be repeated to its end.
+The run had not ended after 1 h 55 min and was stopped with the session.
+
+Second run
+----------
+
+The same command, ``signoff run signoff/egress_scheduler.toml -j 8
+--record``, was made again on the same database, GDS and netlist in the
+next session, with the ``signoff/pending`` of main at that time (drc,
+slack, electrical and the line rate). Its lines, with the time at which
+each check ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 116 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 174 s
+   PASS  structure    7 of 7 items passed, 178 s
+   PASS  coverage     3 of 3 items passed, 507 s
+   PASS  equiv        6 of 6 items passed, 637 s
+   PASS  placement    4 of 4 items passed, 659 s
+   PASS  crossings    7 of 7 items passed, 892 s
+   PASS  grid         7 of 7 items passed, 1071 s
+   PASS  gatesim      24 of 24 items passed, 1153 s
+   PASS  mutants      2 of 2 items passed, 1477 s
+   FAIL  lvs          6 of 7 items passed, 1917 s
+   OPEN  drc          3 of 23 items passed, 3457 s
+   PASS  rtl          6 of 6 items passed, 4167 s
+   PASS  macros       7 of 7 items passed, 5579 s
+   PASS  parasitics   3 of 3 items passed, 6924 s
+   OPEN  electrical   4 of 13 items passed, 6925 s
+   OPEN  slack        36 of 48 items passed, 6934 s
+   PASS  corners      11 of 11 items passed, 6934 s
+   PASS  power        4 of 4 items passed, 7280 s
+   PASS  exceptions   3 of 3 items passed, 14952 s
+   PASS  constrained  19 of 19 items passed, 14953 s
+   FAIL  clocks       11 of 16 items passed, 14954 s
+   PASS  sdc          23 of 23 items passed, 14955 s
+   FAIL  ir           0 of 2 items passed, 15815 s
+
+The checks that the first run had not reached, as this one gives them::
+
+   fail shorts: 3132 shorts: VDD to VSS to _000065_ to _000093_ (the database has no metal on V8 at 51.954 226.264 um), egress[6].dispatch.stage_class[0] to gnt_desc[222], ...
+   fail port_skew/func/SS/clk: 0.086735 ns (at most 0.05555), egress[5].dispatch.update_valid$_SDFF_PN0_/CLK at 0.407, mean 0.3202; 107 of 1992 port registers over
+   fail drop/VDD: 9.4661 % (at most 2), 66.3 mV at ingress[11].queue.ram.macro (50.836, 33.36)
+   fail drop/VSS: 33.176 % (at most 2), 232 mV at ingress[9].queue.ram.macro (18.004, 33.36)
+
+The constraint audits of the slow corner took most of the time: shift from
+02:05 to 03:14 and func from 03:14 to about 04:10, one after the other, each
+in one thread. LVS traces 3,132 shorts in the GDS, which fits the router's
+45,297 markers after one iteration. One group joins both supplies with two
+signal nets near the M8 and M9 straps at (51.95, 226.26) um, where the GDS
+holds a V8 array between an M8 strap and an M9 strap that the database does
+not; it has not been traced further. The worst VSS drop lies west of the
+package's VSS points, which start at x = 46.36 um, on the SRAMs and the
+cells beside the west edge (218 mV on fillers at x = 14 um). The port
+register skew comes from a tree that balances all clock pins together.
+
+When this record was written the routing check was still working through
+its tiles (about 7 min each), and goals, record and levels had not
+reported; they are not known for route-7. The run's verdict is therefore
+not known either, and every check that failed has a row in
+``signoff/pending``.
 
 The DRC deck ran on 136 of the die's 676 windows. The slew misses are the
 ``test_mode`` chain above; ``_205408_`` lies behind ``_205397_``. Hold and

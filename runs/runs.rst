@@ -262,8 +262,9 @@ reached.
    * - route-7
      - 3e43612 (flow of 062b191, fillers of f73ebb7)
      - from route-6's placement: clock tree, global route without repairs,
-       one detailed router iteration, finishing, GDS, views; whole sign-off
-       run started, not ended
+       one detailed router iteration, finishing, GDS, views; the whole
+       sign-off run, made twice, reached every check but routing, goals,
+       record and levels
      - -0.279
      - -381.4
      - -0.037
@@ -302,6 +303,47 @@ reached.
      - \-
      - \-
      - \-
+   * - weights-1
+     - 25550ce (weights in the egress slices)
+     - detailed placement, worst-path repair
+     - -0.436
+     - -233.1
+     - -0.013
+     - \-
+     - \-
+     - 186,162
+     - 26,827
+   * - weights-2
+     - 25550ce, clock tree of 76b2417
+     - from weights-1: clock tree, global route with its repairs
+     - -0.401
+     - -441.8
+     - -0.007
+     - 8 cells
+     - \-
+     - 202,931
+     - 29,029
+   * - rb-2
+     - c603775, clock tree of 76b2417
+     - from readback-2: clock tree, global route with its repairs
+     - RB_WNS
+     - RB_TNS
+     - RB_HOLD
+     - RB_OVERFLOW
+     - \-
+     - RB_CELLS
+     - RB_AREA
+   * - ci-9
+     - 5ab1301 (weights in the slices, new clock tree)
+     - CI on a fresh clone in about 30 minutes, beside two global routes and
+       route-7's sign-off run: all six steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -327,3 +369,4 @@ Records
    route_7
    credit_readback
    clock_transition
+   weights_in_slices

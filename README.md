@@ -16,44 +16,48 @@ made with `flow/layout_image.tcl` (`make layout-image ECO_STAGE=0`).
 The design is **not signed off**. Run route-7 (`runs/route_7.rst`) took the
 RTL of 3e43612 from its placed database through the clock tree, global
 route, one detailed router iteration and finishing to a routed database, a
-GDS and timing views, and the whole sign-off command was started on it in
-both modes. When these records were written it had been running for 1 h 55
-min and had not ended its routing, LVS, power, IR, clock, constraint and
-goal checks, so those results are not known. It fails on DRC (the router stopped after its first iteration with
-45,297 markers), on slack (setup -278.9 ps at SS in the matcher's credit
-loop, hold -31.5 ps at FF) and on electrical limits (11,290 pins over the
-slew limit at SS, mostly behind `test_mode`, which the flow's repairs could
-not see). The logic, function and placement checks pass on the routed
-netlist. The current RTL (commit c603775) moves the credit read-back into the
-matcher's slices and places at -275.2 ps with less than half the TNS (run
-readback-2), short of the -55 ps aim. Line rate under backlogged loads is
-short of its target.
+GDS and timing views. The whole sign-off command was run on it twice in
+both modes. The second run reached every check but routing, goals, record
+and levels, which were still running when these records were written. The
+logic, function, placement, grid, power and constraint checks pass on the
+routed netlist. It fails on DRC and LVS (the router stopped after its first
+iteration with 45,297 markers, and LVS traces 3,132 shorts), on slack
+(setup -278.9 ps at SS in the matcher's credit loop, hold -31.5 ps at FF),
+on electrical limits (11,290 pins over the slew limit, mostly behind
+`test_mode`), on clocks (port register skew up to 86.7 ps against 55.6 ps)
+and on static IR drop (33.2% on VSS and 9.5% on VDD in the west of the SRAM
+field, against 2%). The current RTL (commit 25550ce) keeps the weights in
+the matcher's egress slices; placed, it misses by 436.2 ps (run weights-1),
+and by 401.3 ps after the new clock tree and the global route's repairs
+(weights-2), where the clock transition stays within 60 ps. Line rate under
+backlogged loads is short of its target.
 
 ## Targets
 
-Bench figures come from the whole sign-off run on route-7 (RTL 3e43612) and
-the test command on c603775, which agree. Layout figures name their run in
+Bench figures come from the whole sign-off runs on route-7 (RTL 3e43612) and
+the test command in CI run ci-9 on 5ab1301 (RTL 25550ce), which agree. Layout figures name their run in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); after placement -275.2 ps, TNS -186.1 ns on RTL c603775 (readback-2), -308.6 ps on 3e43612 (route-6) | sign-off in route-7, runs readback-2, route-6 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -401.3 ps, TNS -441.8 ns on RTL 25550ce (weights-2); after placement -436.2 ps on 25550ce (weights-1), -275.2 ps on c603775 (readback-2) | sign-off in route-7, runs weights-2, weights-1, readback-2 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model | bench `test=fairness` |
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 75.5% / 47.4% | bench `test=matching` |
 | Coverage | 90% of lines and branches | 99.8% / 99.2% | test command on c603775; sign-off coverage passes in route-7 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the two survivors change no port, see the specification) | test command on c603775, sign-off mutants in route-7 |
-| Cells | about 50,000 | 162,377 after synthesis and 184,738 after placement (readback-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs readback-2, route-7 |
-| Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for 3e43612 and 56b34f6, 254.88 um less 102.06 um for a774c44 | runs route-6, loops-1, route-5 floorplan |
-| Utilization at start | 46% | 45.61% of the L's core (readback-2), 45.52% (route-6); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs readback-2, route-6, route-7 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (survivors: the dispatch's drain count and a queue's read pointer reset, which change no port, and one weight bit of one pair) | test command in ci-9, sign-off mutants in route-7 |
+| Cells | about 50,000 | 162,976 after synthesis, 186,162 after placement and 202,931 after the global route's repairs (weights-1 and weights-2, RTL 25550ce); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells (c603775) | runs weights-1, weights-2, route-7 |
+| Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for 25550ce, c603775, 3e43612 and 56b34f6 | runs weights-1, readback-2, route-6, loops-1 floorplan |
+| Utilization at start | 46% | 45.64% of the L's core (weights-1), 45.61% (readback-2); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs readback-2, route-6, route-7 |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 5.3% in the routed block | `make own-check-floorplan` on route-7 |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 without overflow at global route; sign-off DRC fails with one router iteration (20 of 23 rule groups, 45,297 router markers) | run route-7, sign-off drc |
-| Static IR drop | 2% per rail | see the sign-off record of route-7 | sign-off in route-7 |
+| Static IR drop | 2% per rail | 33.2% on VSS (232 mV at the SRAM of ingress 9) and 9.5% on VDD, in the west of the SRAM field | sign-off ir on route-7, **open** |
 | Clock trunks | M6 and M7 only | 401 trunk nets with 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes on M2 to M5 off every pin outline after detailed routing: the trunk report fails | `make trunk-report` on route-7 |
-| Clock transition | at most 60 ps | 112.2 ps at the `gnt_desc` registers after the clock tree, and up to 168.7 ps at the inputs of `reg_clk` leaf buffers | run route-7, clock tree stage |
+| Clock transition | at most 60 ps | 55.9 ps at the `gnt_desc` registers after the clock tree stage of weights-2 (placement parasitics, every clock pin of both clocks); 112.2 ps in route-7 before the tree changes of 76b2417 | runs weights-2, route-7 |
+| Clock arrival at port registers | within 5% of the period (55.6 ps) of the mean | 86.7 ps at SS, 107 of 1,992 port registers over | sign-off clocks on route-7, **open** |
 | Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the routed block (route-7) |
 | Equivalence | final netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the routed block (route-7) |
 | Gate simulation | every bench run on both netlists | 24 of 24 | sign-off on the routed block (route-7) |
@@ -81,49 +85,58 @@ Closed:
   from synthesis to hand-off, CI through global placement with the early
   sign-off run and the floorplan check
 - a routed block, GDS and timing views of both modes at the slow and fast
-  corners (route-7, RTL 3e43612). In the whole sign-off run started on it
-  in both modes, the logic checks (size, structure, equivalence, RTL match,
+  corners (route-7, RTL 3e43612). In the whole sign-off run made on it in
+  both modes, the logic checks (size, structure, equivalence, RTL match,
   crossings), function checks (bench, coverage, mutants, gate simulation),
-  placement, macros, grid, parasitics and corners pass
+  placement, macros, grid, parasitics, corners, power, SDC, constrained
+  paths and exceptions pass
+- a clock tree whose transition stays within 60 ps on every clock pin
+  (55.9 ps at most after the tree stage of weights-2): the `reg_clk` gates'
+  leaf buffers hang on taps of their own, and larger clock gates drive more
+  than 12 registers (commit 76b2417, `runs/clock_transition.rst`)
 - own checks on the routed block: scan shift simulation of the final netlist
   (16 chains), four-state simulation, the floorplan check (pins, macros, 16
   chains traced, 57.1% of the L's core, SLVT 5.3%), the aging derate that
   sign-off read at SS (1.092), each refusing its bad input
 
 Open:
-- the whole sign-off run on route-7 did not end before these records were
-  written: routing, LVS, power, IR, clocks, SDC, constrained paths,
-  exceptions, goals, faults and the record check had not reported after 1 h
-  55 min at 6 cores (the slow corner's constraint audit alone had run 21
-  min). It has to be run again to the end
+- the whole sign-off run on route-7 was made again to the end of its
+  timing, power and IR checks, but its routing check was still running
+  through its tiles when these records were written, so routing, goals,
+  record and levels are not known for route-7
 - sign-off fails on the routed block of route-7, each miss in
-  `signoff/pending`: DRC, since the router ran one iteration of the many
-  that it needs; slack, with setup -278.9 ps at SS in the credit loop and
-  hold up to -31.5 ps at FF, since the global route's repairs and the ECO
-  stage were left out to reach a routed block within the day; electrical
-  limits, with 11,290 pins over the slew limit at SS (up to 1.02 ns), most on
-  the `test_mode` buffer chain and the reset bypass from `rst_n`, which the
-  flow's repairs passed by as constant nets (repaired with `test_mode` free
-  since b71c2a0, not yet run through the flow). See `runs/route_7.rst`
-- timing: the credit loop still misses after placement, -275.2 ps on
-  c603775 (readback-2, `runs/credit_readback.rst`). The counters now sit in
-  their slice, but every egress's weight registers lie together at the
-  notch's inner corner and the eligibility compare near the queue summaries,
-  so the loop still carries 20 repeaters. Weights kept in their own egress
-  slice are the next change
+  `signoff/pending`: DRC and LVS (3,132 shorts, one group joining both
+  supplies near the M8 and M9 straps), since the router ran one iteration of
+  the many that it needs; slack, with setup -278.9 ps at SS in the credit
+  loop and hold up to -31.5 ps at FF, since the global route's repairs and
+  the ECO stage were left out to reach a routed block within the day;
+  electrical limits, with 11,290 pins over the slew limit at SS, most on the
+  `test_mode` buffer chain and the reset bypass (repaired with `test_mode`
+  free since b71c2a0: 280 pins over after the clock tree of weights-2,
+  against 1,111); port register skew of `clk` up to 86.7 ps; static IR drop
+  of 33.2% on VSS and 9.5% on VDD at the west of the SRAM field, where the
+  package's VSS points do not reach. See `runs/route_7.rst`
+- timing: the credit loop still misses. With the weights in the egress
+  slices (25550ce) the placement misses by 436.2 ps (weights-1) and the
+  global route by 401.3 ps (weights-2), against -275.2 ps placed for c603775
+  (readback-2). Each egress's credit compare sits beside the queue summaries
+  near the SRAMs, its least-tag select in the slice and its grant registers
+  near the accept logic, so the loop crosses the die three times whatever
+  the registers' homes (`runs/weights_in_slices.rst`). The loop needs a new
+  structure, which is an architecture change
 - clock: the trunk report fails on route-7, with 12,810 trunk shapes on M2
   to M5 after detailed routing (the router's access to the leaf buffers and
-  its repairs leave the guides), and the clock transition reaches 112.2 ps at
-  the `gnt_desc` registers and 168.7 ps at the `reg_clk` leaf buffers'
-  inputs, against 60 ps
+  its repairs leave the guides). The new tree has not been routed yet
 - line rate with every pair backlogged (52.2% with one hot ingress, 69.0%
   under uniform random destinations): one grant-accept round per match is not
   enough; further rounds overlapped with later matches are the intended fix
   (`signoff/pending`)
-- two surviving mutants (29 of 30 and 19 of 20 caught, the check passes):
-  the dispatch's drain count and an ingress queue's read pointer reset, each
-  of which changes nothing at the ports (the specification's Test section
-  gives the reasons)
+- three surviving mutants in ci-9 (28 of 30 and 19 of 20 caught, the check
+  passes): the dispatch's drain count and an ingress queue's read pointer
+  reset, each of which changes nothing at the ports (the specification's
+  Test section gives the reasons), and bit 3 of the weight of ingress 5 at
+  egress 6 stuck at 0, which the bench misses because that pair's share is
+  checked only at its reset weight
 - the twelve bench runs take 46 s one after another on an idle machine (49 s
   in route-7's sign-off run), over the bench's budget of 40 s
 - detours round the notch's inner corner remain after the clock tree; a
@@ -132,17 +145,22 @@ Open:
 - the SRAM read path to the dispatch's `gnt_desc` crosses the die from the
   SRAM field to the notch with no register between
 - RTL freeze is not declared, because the credit loop still needs an RTL
-  change. The outline that 46% utilization gives for the current RTL is
-  unchanged from 3e43612: a 259.20 um square bounding box (67,184.6 um2)
-  less a 103.68 um notch
+  change. The outline that 46% utilization gives for the current RTL
+  (25550ce, 24,742.0 um2 after synthesis) is unchanged from 3e43612: a
+  259.20 um square bounding box (67,184.6 um2) less a 103.68 um notch,
+  45.64% of the L's core
 - the cell count is about three times the planned 50,000; the specification
   corrects the planned size, and no function was cut
 - the flow's stages take long at this size: at 12 threads route-7 took 52
   min for the clock tree, 12 min for the global route without repairs, 2 h
   37 min for pin access and one router iteration (47.2 GB peak), 12 min to
-  the GDS, and the sign-off run about two hours at 6 cores
+  the GDS; the placement of weights-1 took 1 h 50 min at 6 threads (73 min
+  of it in the electrical repair), its clock tree 54 min and its global
+  route with repairs 82 min; the sign-off run on route-7 needs over four
+  hours at 8 jobs, mostly the two constraint audits of the slow corner (about
+  an hour each, one thread) and the routing check
 - CI takes 23 to 35 minutes beside flow runs (fresh clones, all steps
-  passing; last ci-8 on 3921930), over the aim of 20
+  passing; last ci-9 on 5ab1301 in about 30 minutes), over the aim of 20
 
 ## Use
 
