@@ -315,7 +315,7 @@ the steps below, one edge each.
      - decoded address
    * - 3
      - the access: written register, write strobe, error count clear, the
-       twelve read-back slots, and the credit and weight slots in the matcher
+       twelve read-back slots, and the credit slots in the matcher
    * - 4
      - ``read_data`` and the acknowledge toggle ``seen``
 
@@ -344,14 +344,6 @@ as the other slots do. The counters drive nothing else outside their slice,
 because a load at the register port would draw them away from the credit loop
 that they close. The select registers drive nothing but the slots, so that
 their fanout does not draw the port's decode towards the matcher.
-
-The weights are held in the egress slices of the matcher, beside the grant
-select that reads them, and not in the register port. A ``WEIGHT`` write
-loads the pair's weight at edge 3, as a write to the register port would, so
-the first grant made after it carries the new weight. A ``WEIGHT`` read goes
-through a 4-bit slot in each slice, loaded at every edge and zero unless
-``weight_read``, one register for each egress loaded at edge 2, selects it.
-``read_data`` ORs these slots with the credit slots.
 
 ``ENABLE`` is read by about 40 units across the die, so the register port
 keeps a copy of it for each group of readers. Every copy is written at edge 3

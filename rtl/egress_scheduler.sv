@@ -125,14 +125,11 @@ module egress_scheduler #(
   logic [11:0]  egress_enable_matcher;
   logic [11:0]  egress_enable_dispatch;
   logic [143:0] egress_enable_ingress;
+  logic [575:0] weights;
   logic [35:0]  limits;
-  logic         weight_write;
   logic         weight_write_valid;
   logic [3:0]   weight_write_egress;
   logic [3:0]   weight_write_ingress;
-  logic [3:0]   weight_write_data;
-  logic [11:0]  weight_read;
-  logic [47:0]  weight_values;
   logic         credit_write_valid;
   logic [3:0]   credit_write_egress;
   logic [1:0]   credit_write_class;
@@ -164,14 +161,11 @@ module egress_scheduler #(
     .egress_enable_matcher(egress_enable_matcher),
     .egress_enable_dispatch(egress_enable_dispatch),
     .egress_enable_ingress(egress_enable_ingress),
+    .weights(weights),
     .limits(limits),
-    .weight_write(weight_write),
     .weight_write_valid(weight_write_valid),
     .weight_write_egress(weight_write_egress),
     .weight_write_ingress(weight_write_ingress),
-    .weight_write_data(weight_write_data),
-    .weight_read(weight_read),
-    .weight_values(weight_values),
     .credit_write_valid(credit_write_valid),
     .credit_write_egress(credit_write_egress),
     .credit_write_class(credit_write_class),
@@ -237,13 +231,10 @@ module egress_scheduler #(
     .update_data(update_data),
     .update_error(update_error),
     .egress_enable(egress_enable_matcher),
-    .weight_write(weight_write),
+    .weights(weights),
     .weight_write_valid(weight_write_valid),
     .weight_write_egress(weight_write_egress),
     .weight_write_ingress(weight_write_ingress),
-    .weight_write_data(weight_write_data),
-    .weight_read(weight_read),
-    .weight_values(weight_values),
     .credit_write_valid(credit_write_valid),
     .credit_write_egress(credit_write_egress),
     .credit_write_class(credit_write_class),

@@ -30,13 +30,10 @@ module matcher #(
   output logic [11:0]   update_error,
 
   input  logic [11:0]   egress_enable,
-  input  logic          weight_write,
+  input  logic [575:0]  weights,
   input  logic          weight_write_valid,
   input  logic [3:0]    weight_write_egress,
   input  logic [3:0]    weight_write_ingress,
-  input  logic [3:0]    weight_write_data,
-  input  logic [11:0]   weight_read,
-  output logic [47:0]   weight_values,
   input  logic          credit_write_valid,
   input  logic [3:0]    credit_write_egress,
   input  logic [1:0]    credit_write_class,
@@ -213,23 +210,6 @@ module matcher #(
     logic [11:0]                  masked;
     logic [1:0]                   grant_class;
     logic [3:0]                   grant_ingress;
-    logic [3:0]                   weight [12];
-
-    // weights of the pairs, written at the edge at which the register port
-    // performs the access
-    always_ff @(posedge clock) begin
-      if (reset) begin
-        for (int i = 0; i < 12; i++) begin
-          weight[i] <= 4'd0;
-        end
-      end else if (weight_write && weight_write_egress == 4'(e)) begin
-        for (int i = 0; i < 12; i++) begin
-          if (weight_write_ingress == 4'(i)) begin
-            weight[i] <= weight_write_data;
-          end
-        end
-      end
-    end
 
     // eligibility of each pair
     for (genvar i = 0; i < 12; i++) begin : pair
@@ -261,7 +241,7 @@ module matcher #(
       assign eligible[i] = posted_ok || non_posted_ok;
 
       assign keys[KEY_WIDTH*i +: KEY_WIDTH] = {relative_tag[RELATIVE_WIDTH*i +: RELATIVE_WIDTH], passed[i]};
-      assign candidates[(RELATIVE_WIDTH+17)*i +: RELATIVE_WIDTH+17] = {declined[i][e], accept_passed[i][e], relative_tag[RELATIVE_WIDTH*i +: RELATIVE_WIDTH], weight[i], take_non_posted, !take_non_posted && completion, take_non_posted ? non_posted_size : posted_size};
+      assign candidates[(RELATIVE_WIDTH+17)*i +: RELATIVE_WIDTH+17] = {declined[i][e], accept_passed[i][e], relative_tag[RELATIVE_WIDTH*i +: RELATIVE_WIDTH], weights[4*(12*e+i) +: 4], take_non_posted, !take_non_posted && completion, take_non_posted ? non_posted_size : posted_size};
     end
 
     // least tag among the eligible pairs
@@ -443,23 +423,6 @@ module matcher #(
     end
 
     assign credit_values[30*e +: 30] = credit_held;
-
-    // weight read-back, a slot like the credit one
-    logic [3:0] weight_value;
-    logic [3:0] weight_held;
-
-    always_comb begin
-      weight_value = 4'd0;
-      for (int i = 0; i < 12; i++) begin
-        weight_value = weight_value | (weight[i] & {4{weight_read[e] && weight_write_ingress == 4'(i)}});
-      end
-    end
-
-    always_ff @(posedge clock) begin
-      weight_held <= weight_value;
-    end
-
-    assign weight_values[4*e +: 4] = weight_held;
   end
 
   // accept

@@ -23,14 +23,11 @@ module register_port (
   output logic [11:0]   egress_enable_matcher,
   output logic [11:0]   egress_enable_dispatch,
   output logic [143:0]  egress_enable_ingress,
+  output logic [575:0]  weights,
   output logic [35:0]   limits,
-  output logic          weight_write,
   output logic          weight_write_valid,
   output logic [3:0]    weight_write_egress,
   output logic [3:0]    weight_write_ingress,
-  output logic [3:0]    weight_write_data,
-  output logic [11:0]   weight_read,
-  input  logic [47:0]   weight_values,
   output logic          credit_write_valid,
   output logic [3:0]    credit_write_egress,
   output logic [1:0]    credit_write_class,
@@ -202,6 +199,7 @@ module register_port (
   end
 
   // decode
+  logic [11:0] egress_select;
   logic [11:0] index_select;
   logic [3:0]  slot_index;
   logic [11:0] slot_select;
@@ -238,6 +236,7 @@ module register_port (
   );
 
   always_ff @(posedge decode_clock) begin
+    egress_select <= 12'd1 << address[7:4];
     index_select <= 12'd1 << address[3:0];
     slot_select <= 12'd1 << slot_index;
     weight_hit <= address[9:8] == 2'd0 && address[7:4] < 4'd12 && address[3:0] < 4'd12;
@@ -274,17 +273,26 @@ module register_port (
   end
 
   // configuration registers
+  logic [3:0] weight [12][12];
   logic [2:0] limit [12];
 
   always_ff @(posedge clock) begin
     if (reset) begin
       for (int e = 0; e < 12; e++) begin
         limit[e] <= 3'd7;
+        for (int i = 0; i < 12; i++) begin
+          weight[e][i] <= 4'd0;
+        end
       end
     end else if (write_access) begin
       for (int e = 0; e < 12; e++) begin
         if (limit_hit && index_select[e]) begin
           limit[e] <= wdata[2:0];
+        end
+        for (int i = 0; i < 12; i++) begin
+          if (weight_hit && egress_select[e] && index_select[i]) begin
+            weight[e][i] <= wdata[3:0];
+          end
         end
       end
     end
@@ -292,13 +300,10 @@ module register_port (
 
   for (genvar e = 0; e < 12; e++) begin : configuration
     assign limits[3*e +: 3] = limit[e];
+    for (genvar i = 0; i < 12; i++) begin : pair
+      assign weights[4*(12*e+i) +: 4] = weight[e][i];
+    end
   end
-
-  // The weights are held in the egress slices of the matcher, next to the
-  // grant select that reads them, and are written at the edge of the access
-  // like the registers here.
-  assign weight_write = write_access && weight_hit;
-  assign weight_write_data = wdata[3:0];
 
   // write strobes
   always_ff @(posedge clock) begin
@@ -376,11 +381,6 @@ module register_port (
     credit_read <= {36{credit_address}} & (36'd1 << (3 * address[5:2] + 32'(address[1:0])));
   end
 
-  // weight read select, by egress, loaded like credit_read
-  always_ff @(posedge decode_clock) begin
-    weight_read <= {12{address[9:8] == 2'd0 && address[3:0] < 4'd12}} & (12'd1 << address[7:4]);
-  end
-
   // read-back, first stage
   // each slot narrows the registers of one egress, or of one ingress for
   // DROP_COUNT, to the addressed one beside their sources. every slot loads
@@ -389,10 +389,17 @@ module register_port (
   logic [15:0] slot [12];
 
   for (genvar e = 0; e < 12; e++) begin : read_slot
+    logic [3:0]  weight_value;
     logic [15:0] slot_value;
 
     always_comb begin
-      slot_value = ({15'd0, egress_enable[e]} & {16{enable_hit}})
+      weight_value = 4'd0;
+      for (int i = 0; i < 12; i++) begin
+        weight_value = weight_value | (weight[e][i] & {4{index_select[i]}});
+      end
+
+      slot_value = ({12'd0, weight_value} & {16{weight_hit}})
+                 | ({15'd0, egress_enable[e]} & {16{enable_hit}})
                  | ({13'd0, limit[e]} & {16{limit_hit}})
                  | (drop_count[e] & {16{drop_hit}})
                  | (update_error_count[e] & {16{update_error_hit}})
@@ -426,7 +433,6 @@ module register_port (
     for (int e = 0; e < 12; e++) begin
       read_value[15:0] = read_value[15:0] | (slot[e] & {16{slot_select[e]}});
       read_value[29:0] = read_value[29:0] | credit_values[30*e +: 30];
-      read_value[3:0] = read_value[3:0] | weight_values[4*e +: 4];
       read_value[e] = read_value[e] | (slot[e][0] && enable_hit);
     end
   end
