@@ -1061,7 +1061,7 @@ def every_pair_shares(program):
     program.label("every pair's share against the model, with its remainder carried")
     program.configure()
     program.op("readout", ALL, 1, 3)
-    matches = 44
+    kept = {}
     for half in (0, 1):
         for offset in range(6):
             phase = []
@@ -1071,6 +1071,7 @@ def every_pair_shares(program):
                 second = (egress + offset + 6) % PORTS
                 written = second if slot % 3 == offset % 3 else first
                 phase.append((egress, written, first + second - written))
+                kept[egress, offset] = first + second - written
 
             # The write for egress 6 * half + offset comes last and its read back first, so that the register
             # port holds an address naming a pair of that egress through the count. Two weights are read back
@@ -1080,25 +1081,43 @@ def every_pair_shares(program):
                 program.write(weight_address(egress, written), 15)
             for egress in (6 * half + offset, 6 * half + (offset + 3) % 6):
                 program.read_later(weight_address(egress, (egress + offset + 6) % PORTS))
-            flows = []
             sizes = {}
-            for egress, written, kept in phase:
-                for ingress, size in ((written, 16), (kept, 0)):
-                    flow = (ingress, egress, program.block.weight(egress, ingress))
-                    flows.append(flow)
-                    sizes[flow] = size
-            granted, _, _ = simulate_backlogged(flows, sizes, matches, TAG_WIDTH, settle=0)
-            supply, _, _ = simulate_backlogged(flows, sizes, matches + 10, TAG_WIDTH, settle=0)
-            program.op("count_begin")
-            for flow in flows:
-                program.push(flow[0], flow[1], POSTED, sizes[flow], supply[flow] + 4)
-            program.op("wait", 2 * matches + 8)
-            for flow in flows:
-                column = flow[1] | ((flow[0] + 1) << 8)
-                program.op("expect_grants", column, max(0, granted[flow] - SHARE_SLACK), AT_LEAST)
-                program.op("expect_grants", column, granted[flow] + SHARE_SLACK, AT_MOST)
-            program.op("wait_idle", 1000)
+            for egress, written, kept_ingress in phase:
+                for ingress, size in ((written, 16), (kept_ingress, 0)):
+                    sizes[ingress, egress, program.block.weight(egress, ingress)] = size
+            backlogged_shares(program, sizes, 44)
+
+    # The pairs that kept the reset weight are written to weight 16 here and share their egress with another
+    # such pair, so that every weight bit of every pair is set in some share. Egresses e and e + 6 kept
+    # complementary ingresses at each offset, so three slots of both halves, each egress with its kept pairs
+    # of offsets o and o + 3, take every ingress once. Both pairs send 17-credit TLPs for 88 matches, in which
+    # weight bit 3 or bit 2 stuck at 0 moves a pair's grants by at least 13 or 5 against the slack of 3.
+    program.label("every pair at weight 16, beside another pair at weight 16")
+    for group in (0, 1):
+        for offset in range(3):
+            egresses = [6 * half + 3 * group + slot for half in (0, 1) for slot in range(3)]
+            pairs = [(egress, kept[egress, offset + shift]) for egress in egresses for shift in (0, 3)]
+            if len({ingress for _, ingress in pairs}) != PORTS:
+                raise ValueError(f"ingress used twice in group {group} offset {offset}")
+            for egress, ingress in pairs:
+                program.write(weight_address(egress, ingress), 15)
+            backlogged_shares(program, {(ingress, egress, 16): 16 for egress, ingress in pairs}, 88)
     program.enable(0)
+
+
+def backlogged_shares(program, sizes, matches):
+    flows = list(sizes)
+    granted, _, _ = simulate_backlogged(flows, sizes, matches, TAG_WIDTH, settle=0)
+    supply, _, _ = simulate_backlogged(flows, sizes, matches + 10, TAG_WIDTH, settle=0)
+    program.op("count_begin")
+    for flow in flows:
+        program.push(flow[0], flow[1], POSTED, sizes[flow], supply[flow] + 4)
+    program.op("wait", 2 * matches + 8)
+    for flow in flows:
+        column = flow[1] | ((flow[0] + 1) << 8)
+        program.op("expect_grants", column, max(0, granted[flow] - SHARE_SLACK), AT_LEAST)
+        program.op("expect_grants", column, granted[flow] + SHARE_SLACK, AT_MOST)
+    program.op("wait_idle", 1000)
 
 
 def restart_at_enable(program):

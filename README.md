@@ -124,8 +124,9 @@ Open:
   the dispatch's drain count and an ingress queue's read pointer reset, each
   of which changes nothing at the ports (the specification's Test section
   gives the reasons)
-- the twelve bench runs take 46 s one after another on an idle machine (49 s
-  in route-7's sign-off run), over the bench's budget of 40 s
+- the twelve bench runs take 49 s in a sign-off run at four jobs (47 s
+  before the fairness run gave every pair weight 16, which added 7.6 us of
+  simulated time to it), over the bench's budget of 40 s
 - detours round the notch's inner corner remain after the clock tree; a
   corner keep-out and density variant was not adopted
   (`runs/notch_corner.rst`)
