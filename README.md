@@ -131,14 +131,16 @@ Open:
   under uniform random destinations): one grant-accept round per match is not
   enough; further rounds overlapped with later matches are the intended fix
   (`signoff/pending`)
-- three surviving mutants in ci-9 (28 of 30 and 19 of 20 caught, the check
-  passes): the dispatch's drain count and an ingress queue's read pointer
-  reset, each of which changes nothing at the ports (the specification's
-  Test section gives the reasons), and bit 3 of the weight of ingress 5 at
-  egress 6 stuck at 0, which the bench misses because that pair's share is
-  checked only at its reset weight
-- the twelve bench runs take 46 s one after another on an idle machine (49 s
-  in route-7's sign-off run), over the bench's budget of 40 s
+- two surviving mutants (29 of 30 and 19 of 20 caught, the check passes):
+  the dispatch's drain count and an ingress queue's read pointer reset, each
+  of which changes nothing at the ports (the specification's Test section
+  gives the reasons). A third, bit 3 of the weight of one pair stuck at 0
+  (ci-9, on 25550ce), survived because half of the pairs had their shares
+  checked only at the reset weight; the fairness run now checks every pair
+  at weight 16 as well
+- the twelve bench runs take 49 s in a sign-off run at four jobs (47 s
+  before the fairness run gave every pair weight 16, which added 7.6 us of
+  simulated time to it), over the bench's budget of 40 s
 - detours round the notch's inner corner remain after the clock tree; a
   corner keep-out and density variant was not adopted
   (`runs/notch_corner.rst`)
