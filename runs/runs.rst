@@ -326,13 +326,13 @@ reached.
    * - rb-2
      - c603775, clock tree of 76b2417
      - from readback-2: clock tree, global route with its repairs
-     - RB_WNS
-     - RB_TNS
-     - RB_HOLD
-     - RB_OVERFLOW
+     - -0.246
+     - -590.1
+     - -0.013
+     - 7 cells
      - \-
-     - RB_CELLS
-     - RB_AREA
+     - 200,711
+     - 28,865
    * - ci-9
      - 5ab1301 (weights in the slices, new clock tree)
      - CI on a fresh clone in about 30 minutes, beside two global routes and

@@ -71,6 +71,53 @@ weights-1 in the main build folder, and rb-2 continues readback-2's placed
 database (RTL c603775, placed before the slew repair with ``test_mode`` free)
 in a build folder of its own. Both stages used the flow of 5ab1301.
 
-GLOBAL_ROUTE_TABLE
+.. list-table::
+   :header-rows: 1
 
-WEIGHTS_DECISION
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+     - Cell area (um2)
+   * - weights-2, 25550ce
+     - clock tree, 54 min
+     - -443.2
+     - -517.8
+     - +8.1
+     - 196,862
+     - 28,263
+   * - weights-2
+     - global route with repairs, 82 min
+     - -401.3
+     - -441.8
+     - -7.4
+     - 202,931
+     - 29,029
+   * - rb-2, c603775
+     - clock tree, 63 min
+     - -275.5
+     - -667.0
+     - +6.8
+     - 194,863
+     - 28,115
+   * - rb-2
+     - global route with repairs, 90 min
+     - -246.4
+     - -590.1
+     - -13.1
+     - 200,711
+     - 28,865
+
+Both global routes end with a few cells over capacity (8 and 7, against
+the stage's limit of 50) and repaired about 1,750 slew violations and
+2,600 to 2,900 hold endpoints. The worst clock transition after the tree
+stage is 55.9 ps on weights-2 (at ``gnt_desc[351]``) and 43.2 ps on rb-2,
+both within 60 ps; route-7's tree reached 112.2 ps.
+
+The weights in the slices gave the worse WNS at every stage, by 155 to
+168 ps, and the lower TNS after the tree. WNS is the figure that the credit
+loop has to close, so the change is not kept: commit ecc8fc7 puts the
+weights back in the register port, and rb-2's global route is the database
+that the next detailed route starts from.

@@ -26,21 +26,23 @@ iteration with 45,297 markers, and LVS traces 3,132 shorts), on slack
 on electrical limits (11,290 pins over the slew limit, mostly behind
 `test_mode`), on clocks (port register skew up to 86.7 ps against 55.6 ps)
 and on static IR drop (33.2% on VSS and 9.5% on VDD in the west of the SRAM
-field, against 2%). The current RTL (commit 25550ce) keeps the weights in
-the matcher's egress slices; placed, it misses by 436.2 ps (run weights-1),
-and by 401.3 ps after the new clock tree and the global route's repairs
-(weights-2), where the clock transition stays within 60 ps. Line rate under
-backlogged loads is short of its target.
+field, against 2%). The current RTL is that of commit c603775 again (the
+credit read-back in the matcher's slices), since keeping the weights in the
+slices as well (25550ce) made the credit loop worse. With the new clock tree
+and the global route's repairs it misses by 246.4 ps (run rb-2), and the
+clock transition stays within 60 ps. Line rate under backlogged loads is
+short of its target.
 
 ## Targets
 
 Bench figures come from the whole sign-off runs on route-7 (RTL 3e43612) and
-the test command in CI run ci-9 on 5ab1301 (RTL 25550ce), which agree. Layout figures name their run in
+the test command on 37d1cb8 (RTL of c603775, fairness run with every pair at
+weight 16), which agree. Layout figures name their run in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -401.3 ps, TNS -441.8 ns on RTL 25550ce (weights-2); after placement -436.2 ps on 25550ce (weights-1), -275.2 ps on c603775 (readback-2) | sign-off in route-7, runs weights-2, weights-1, readback-2 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after placement -275.2 ps on c603775 (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs rb-2, readback-2, weights-1 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
@@ -48,15 +50,15 @@ the test command in CI run ci-9 on 5ab1301 (RTL 25550ce), which agree. Layout fi
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 75.5% / 47.4% | bench `test=matching` |
 | Coverage | 90% of lines and branches | 99.8% / 99.2% | test command on c603775; sign-off coverage passes in route-7 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (survivors: the dispatch's drain count and a queue's read pointer reset, which change no port, and one weight bit of one pair) | test command in ci-9, sign-off mutants in route-7 |
-| Cells | about 50,000 | 162,976 after synthesis, 186,162 after placement and 202,931 after the global route's repairs (weights-1 and weights-2, RTL 25550ce); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells (c603775) | runs weights-1, weights-2, route-7 |
-| Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for 25550ce, c603775, 3e43612 and 56b34f6 | runs weights-1, readback-2, route-6, loops-1 floorplan |
-| Utilization at start | 46% | 45.64% of the L's core (weights-1), 45.61% (readback-2); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs readback-2, route-6, route-7 |
+| Cells | about 50,000 | 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs readback-2, rb-2, route-7 |
+| Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for c603775, 25550ce, 3e43612 and 56b34f6 | runs readback-2, weights-1, route-6, loops-1 floorplan |
+| Utilization at start | 46% | 45.61% of the L's core (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs readback-2, route-6, route-7 |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 5.3% in the routed block | `make own-check-floorplan` on route-7 |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 without overflow at global route; sign-off DRC fails with one router iteration (20 of 23 rule groups, 45,297 router markers) | run route-7, sign-off drc |
 | Static IR drop | 2% per rail | 33.2% on VSS (232 mV at the SRAM of ingress 9) and 9.5% on VDD, in the west of the SRAM field | sign-off ir on route-7, **open** |
 | Clock trunks | M6 and M7 only | 401 trunk nets with 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes on M2 to M5 off every pin outline after detailed routing: the trunk report fails | `make trunk-report` on route-7 |
-| Clock transition | at most 60 ps | 55.9 ps at the `gnt_desc` registers after the clock tree stage of weights-2 (placement parasitics, every clock pin of both clocks); 112.2 ps in route-7 before the tree changes of 76b2417 | runs weights-2, route-7 |
+| Clock transition | at most 60 ps | 43.2 ps after the clock tree stage of rb-2 and 55.9 ps of weights-2 (placement parasitics, every clock pin of both clocks); 112.2 ps in route-7 before the tree changes of 76b2417 | runs rb-2, weights-2, route-7 |
 | Clock arrival at port registers | within 5% of the period (55.6 ps) of the mean | 86.7 ps at SS, 107 of 1,992 port registers over | sign-off clocks on route-7, **open** |
 | Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the routed block (route-7) |
 | Equivalence | final netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the routed block (route-7) |
@@ -91,7 +93,7 @@ Closed:
   placement, macros, grid, parasitics, corners, power, SDC, constrained
   paths and exceptions pass
 - a clock tree whose transition stays within 60 ps on every clock pin
-  (55.9 ps at most after the tree stage of weights-2): the `reg_clk` gates'
+  (43.2 ps at most after the tree stage of rb-2, 55.9 ps on weights-2): the `reg_clk` gates'
   leaf buffers hang on taps of their own, and larger clock gates drive more
   than 12 registers (commit 76b2417, `runs/clock_transition.rst`)
 - own checks on the routed block: scan shift simulation of the final netlist
@@ -112,18 +114,19 @@ Open:
   the ECO stage were left out to reach a routed block within the day;
   electrical limits, with 11,290 pins over the slew limit at SS, most on the
   `test_mode` buffer chain and the reset bypass (repaired with `test_mode`
-  free since b71c2a0: 280 pins over after the clock tree of weights-2,
+  free since b71c2a0: 127 pins over after the clock tree of rb-2,
   against 1,111); port register skew of `clk` up to 86.7 ps; static IR drop
   of 33.2% on VSS and 9.5% on VDD at the west of the SRAM field, where the
   package's VSS points do not reach. See `runs/route_7.rst`
-- timing: the credit loop still misses. With the weights in the egress
-  slices (25550ce) the placement misses by 436.2 ps (weights-1) and the
-  global route by 401.3 ps (weights-2), against -275.2 ps placed for c603775
-  (readback-2). Each egress's credit compare sits beside the queue summaries
-  near the SRAMs, its least-tag select in the slice and its grant registers
-  near the accept logic, so the loop crosses the die three times whatever
-  the registers' homes (`runs/weights_in_slices.rst`). The loop needs a new
-  structure, which is an architecture change
+- timing: the credit loop still misses, by 246.4 ps at global route on
+  c603775 (rb-2). With the weights in the egress slices as well (25550ce) it
+  missed by 436.2 ps placed and 401.3 ps at global route (weights-1,
+  weights-2), so that change was taken back (ecc8fc7). Each egress's credit
+  compare sits beside the queue summaries near the SRAMs, its least-tag
+  select in the slice and its grant registers near the accept logic, so the
+  loop crosses the die three times whatever the registers' homes
+  (`runs/weights_in_slices.rst`). The loop needs a new structure, which is
+  an architecture change
 - clock: the trunk report fails on route-7, with 12,810 trunk shapes on M2
   to M5 after detailed routing (the router's access to the leaf buffers and
   its repairs leave the guides). The new tree has not been routed yet
@@ -148,9 +151,9 @@ Open:
   SRAM field to the notch with no register between
 - RTL freeze is not declared, because the credit loop still needs an RTL
   change. The outline that 46% utilization gives for the current RTL
-  (25550ce, 24,742.0 um2 after synthesis) is unchanged from 3e43612: a
-  259.20 um square bounding box (67,184.6 um2) less a 103.68 um notch,
-  45.64% of the L's core
+  (that of c603775, 24,727.8 um2 after synthesis) is unchanged from
+  3e43612: a 259.20 um square bounding box (67,184.6 um2) less a 103.68 um
+  notch, 45.61% of the L's core
 - the cell count is about three times the planned 50,000; the specification
   corrects the planned size, and no function was cut
 - the flow's stages take long at this size: at 12 threads route-7 took 52
@@ -158,7 +161,7 @@ Open:
   37 min for pin access and one router iteration (47.2 GB peak), 12 min to
   the GDS; the placement of weights-1 took 1 h 50 min at 6 threads (73 min
   of it in the electrical repair), its clock tree 54 min and its global
-  route with repairs 82 min; the sign-off run on route-7 needs over four
+  route with repairs 82 min (rb-2: 63 and 90 min); the sign-off run on route-7 needs over four
   hours at 8 jobs, mostly the two constraint audits of the slow corner (about
   an hour each, one thread) and the routing check
 - CI takes 23 to 35 minutes beside flow runs (fresh clones, all steps
