@@ -48,8 +48,8 @@ weight 16), which agree. Layout figures name their run in
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model | bench `test=fairness` |
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 75.5% / 47.4% | bench `test=matching` |
-| Coverage | 90% of lines and branches | 99.8% / 99.2% | test command on c603775; sign-off coverage passes in route-7 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 (survivors: the dispatch's drain count and a queue's read pointer reset, which change no port, and one weight bit of one pair) | test command in ci-9, sign-off mutants in route-7 |
+| Coverage | 90% of lines and branches | 99.8% / 99.2% (c603775) | the figures from the test command on c603775; its coverage check passes again on 37d1cb8 and in route-7 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the two survivors change no port, see the specification) | test command on 37d1cb8, sign-off mutants in route-7 |
 | Cells | about 50,000 | 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs readback-2, rb-2, route-7 |
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for c603775, 25550ce, 3e43612 and 56b34f6 | runs readback-2, weights-1, route-6, loops-1 floorplan |
 | Utilization at start | 46% | 45.61% of the L's core (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs readback-2, route-6, route-7 |
@@ -140,7 +140,9 @@ Open:
   gives the reasons). A third, bit 3 of the weight of one pair stuck at 0
   (ci-9, on 25550ce), survived because half of the pairs had their shares
   checked only at the reset weight; the fairness run now checks every pair
-  at weight 16 as well
+  at weight 16 as well and catches it. Bits 0 and 1 of a weight stuck at 0
+  still move a pair's grants too little for the fairness run's windows to
+  see
 - the twelve bench runs take 49 s in a sign-off run at four jobs (47 s
   before the fairness run gave every pair weight 16, which added 7.6 us of
   simulated time to it), over the bench's budget of 40 s
