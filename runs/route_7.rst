@@ -177,6 +177,12 @@ each check ended::
    FAIL  clocks       11 of 16 items passed, 14954 s
    PASS  sdc          23 of 23 items passed, 14955 s
    FAIL  ir           0 of 2 items passed, 15815 s
+   FAIL  routing      3 of 45 items passed, 18317 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL egress_scheduler (not signed off): 20 passed; failed: routing, ir, lvs, clocks; open: drc, slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The checks that the first run had not reached, as this one gives them::
 
@@ -184,6 +190,8 @@ The checks that the first run had not reached, as this one gives them::
    fail port_skew/func/SS/clk: 0.086735 ns (at most 0.05555), egress[5].dispatch.update_valid$_SDFF_PN0_/CLK at 0.407, mean 0.3202; 107 of 1992 port registers over
    fail drop/VDD: 9.4661 % (at most 2), 66.3 mV at ingress[11].queue.ram.macro (50.836, 33.36)
    fail drop/VSS: 33.176 % (at most 2), 232 mV at ingress[9].queue.ram.macro (18.004, 33.36)
+   fail rules/Cut_Short/V6: 136 in .../routing/violations.txt: VDD and _057926_ at 107.715 92.617 um, ...
+   fail rules/Lef58CutSpacingTable/V3: 480 in .../routing/violations.txt: VDD and _045027_ at 32.112 195.777 um, ...
 
 The constraint audits of the slow corner took most of the time: shift from
 02:05 to 03:14 and func from 03:14 to about 04:10, one after the other, each
@@ -196,11 +204,13 @@ package's VSS points, which start at x = 46.36 um, on the SRAMs and the
 cells beside the west edge (218 mV on fillers at x = 14 um). The port
 register skew comes from a tree that balances all clock pins together.
 
-When this record was written the routing check was still working through
-its tiles (about 7 min each), and goals, record and levels had not
-reported; they are not known for route-7. The run's verdict is therefore
-not known either, and every check that failed has a row in
-``signoff/pending``.
+The routing check worked through its tiles for about 40 min after the IR
+check and found 42 of its 45 rule items broken, from the same unfinished
+router iteration. The run took 5 h 5 min and ended in ``SIGNOFF FAIL``:
+routing, IR, LVS and clocks fail, and DRC, slack, electrical limits and the
+line rate goal are open. Every check that failed has a row in
+``signoff/pending``. ``runs/signoff.csv`` holds the 22 figures that the
+run's ``--record`` wrote.
 
 The DRC deck ran on 136 of the die's 676 windows. The slew misses are the
 ``test_mode`` chain above; ``_205408_`` lies behind ``_205397_``. Hold and

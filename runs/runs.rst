@@ -263,8 +263,7 @@ reached.
      - 3e43612 (flow of 062b191, fillers of f73ebb7)
      - from route-6's placement: clock tree, global route without repairs,
        one detailed router iteration, finishing, GDS, views; the whole
-       sign-off run, made twice, reached every check but routing, goals,
-       record and levels
+       sign-off run, made twice, ended the second time in SIGNOFF FAIL
      - -0.279
      - -381.4
      - -0.037

@@ -17,11 +17,10 @@ The design is **not signed off**. Run route-7 (`runs/route_7.rst`) took the
 RTL of 3e43612 from its placed database through the clock tree, global
 route, one detailed router iteration and finishing to a routed database, a
 GDS and timing views. The whole sign-off command was run on it twice in
-both modes. The second run reached every check but routing, goals, record
-and levels, which were still running when these records were written. The
+both modes, and the second run ended in `SIGNOFF FAIL` after 5 h 5 min. The
 logic, function, placement, grid, power and constraint checks pass on the
-routed netlist. It fails on DRC and LVS (the router stopped after its first
-iteration with 45,297 markers, and LVS traces 3,132 shorts), on slack
+routed netlist. It fails on DRC, routing and LVS (the router stopped after
+its first iteration with 45,297 markers, and LVS traces 3,132 shorts), on slack
 (setup -278.9 ps at SS in the matcher's credit loop, hold -31.5 ps at FF),
 on electrical limits (11,290 pins over the slew limit, mostly behind
 `test_mode`), on clocks (port register skew up to 86.7 ps against 55.6 ps)
@@ -102,12 +101,9 @@ Closed:
   sign-off read at SS (1.092), each refusing its bad input
 
 Open:
-- the whole sign-off run on route-7 was made again to the end of its
-  timing, power and IR checks, but its routing check was still running
-  through its tiles when these records were written, so routing, goals,
-  record and levels are not known for route-7
-- sign-off fails on the routed block of route-7, each miss in
-  `signoff/pending`: DRC and LVS (3,132 shorts, one group joining both
+- sign-off fails on the routed block of route-7 (`SIGNOFF FAIL`, 20 checks
+  passing), each miss in `signoff/pending`: DRC, routing rules (42 of 45
+  items) and LVS (3,132 shorts, one group joining both
   supplies near the M8 and M9 straps), since the router ran one iteration of
   the many that it needs; slack, with setup -278.9 ps at SS in the credit
   loop and hold up to -31.5 ps at FF, since the global route's repairs and
@@ -163,8 +159,8 @@ Open:
   37 min for pin access and one router iteration (47.2 GB peak), 12 min to
   the GDS; the placement of weights-1 took 1 h 50 min at 6 threads (73 min
   of it in the electrical repair), its clock tree 54 min and its global
-  route with repairs 82 min (rb-2: 63 and 90 min); the sign-off run on route-7 needs over four
-  hours at 8 jobs, mostly the two constraint audits of the slow corner (about
+  route with repairs 82 min (rb-2: 63 and 90 min); the whole sign-off run on route-7 took 5 h
+  5 min at 8 jobs, mostly the two constraint audits of the slow corner (about
   an hour each, one thread) and the routing check
 - CI takes 23 to 35 minutes beside flow runs (fresh clones, all steps
   passing; last ci-9 on 5ab1301 in about 30 minutes), over the aim of 20
