@@ -320,7 +320,11 @@ the steps below, one edge each.
      - ``read_data`` and the acknowledge toggle ``seen``
 
 Edge 3 is the cycle at which the core performs the access, and it waits while
-the core is in reset or a flush is in progress. The acknowledge toggle then
+the core is in reset or a flush is in progress. A ``WEIGHT`` write loads a
+strobe register of its egress at edge 3, the weight at edge 4 and the pair's
+tag restart at edge 5. The weights sit in the matcher's slices across the
+die, so each strobe drives only the 48 weight bits of its own slice, and the
+weight and its restart keep the order that the tags need. The acknowledge toggle then
 crosses into ``reg_clk`` through two stages, and ``reg_ack`` rises with
 ``reg_rdata`` at the next ``reg_clk`` edge.
 

@@ -127,8 +127,7 @@ module egress_scheduler #(
   logic [143:0] egress_enable_ingress;
   logic [575:0] weights;
   logic [35:0]  limits;
-  logic         weight_write_valid;
-  logic [3:0]   weight_write_egress;
+  logic [11:0]  weight_write_valid;
   logic [3:0]   weight_write_ingress;
   logic         credit_write_valid;
   logic [3:0]   credit_write_egress;
@@ -164,7 +163,6 @@ module egress_scheduler #(
     .weights(weights),
     .limits(limits),
     .weight_write_valid(weight_write_valid),
-    .weight_write_egress(weight_write_egress),
     .weight_write_ingress(weight_write_ingress),
     .credit_write_valid(credit_write_valid),
     .credit_write_egress(credit_write_egress),
@@ -233,7 +231,6 @@ module egress_scheduler #(
     .egress_enable(egress_enable_matcher),
     .weights(weights),
     .weight_write_valid(weight_write_valid),
-    .weight_write_egress(weight_write_egress),
     .weight_write_ingress(weight_write_ingress),
     .credit_write_valid(credit_write_valid),
     .credit_write_egress(credit_write_egress),

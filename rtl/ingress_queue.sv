@@ -539,7 +539,6 @@ module ingress_queue (
                       | ({14{refill_low}} & {read_data[14:4], read_data[2:0]})
                       | ({14{refill_pending}} & pending_entry);
 
-  assign refill_valid = count_of(popped, counts) >= 3'd3;
   assign refill_size = refill_entry[13:5];
   assign refill_info = popped_select[23:12] != 12'd0 ? 4'd0 : {refill_entry[4:3] == 2'd2, refill_entry[2:0]};
 
@@ -564,6 +563,7 @@ module ingress_queue (
   logic [23:0] entered;
   logic [23:0] left;
   logic [23:0] full_after;
+  logic [23:0] deep_after;
 
   assign entered = enqueue ? held_select : 24'd0;
   assign left = popped | (flush_read ? flush_select : 24'd0);
@@ -581,6 +581,7 @@ module ingress_queue (
     end
 
     assign full_after[q] = count_next[2];
+    assign deep_after[q] = count_next >= 3'd3;
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -590,6 +591,18 @@ module ingress_queue (
         count[q] <= count_next;
         read_pointer[q] <= read_pointer[q] + {1'b0, left[q]};
       end
+    end
+  end
+
+  // refill valid, a register
+  // The count test is made one edge ahead, on the counts that the popped
+  // queue will hold when its pop is seen, so the matcher's summaries across
+  // the die are driven straight from this register.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      refill_valid <= 1'b0;
+    end else begin
+      refill_valid <= pop_valid && (pop_select & deep_after) != 24'd0;
     end
   end
 

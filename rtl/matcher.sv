@@ -31,8 +31,7 @@ module matcher #(
 
   input  logic [11:0]   egress_enable,
   input  logic [575:0]  weights,
-  input  logic          weight_write_valid,
-  input  logic [3:0]    weight_write_egress,
+  input  logic [11:0]   weight_write_valid,
   input  logic [3:0]    weight_write_ingress,
   input  logic          credit_write_valid,
   input  logic [3:0]    credit_write_egress,
@@ -357,7 +356,16 @@ module matcher #(
     logic [2:0]  data_unlimited;
     logic        update_overflow;
 
-    assign weight_written = weight_write_valid && weight_write_egress == 4'(e);
+    // the pair restarts one edge after its weight changes, as when both
+    // came from the access edge
+    always_ff @(posedge clock) begin
+      if (egress_reset[e]) begin
+        weight_written <= 1'b0;
+      end else begin
+        weight_written <= weight_write_valid[e];
+      end
+    end
+
     assign credit_written = credit_write_valid && credit_write_egress == 4'(e);
     assign update_error[e] = update_overflow;
 

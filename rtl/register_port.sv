@@ -25,8 +25,7 @@ module register_port (
   output logic [143:0]  egress_enable_ingress,
   output logic [575:0]  weights,
   output logic [35:0]   limits,
-  output logic          weight_write_valid,
-  output logic [3:0]    weight_write_egress,
+  output logic [11:0]   weight_write_valid,
   output logic [3:0]    weight_write_ingress,
   output logic          credit_write_valid,
   output logic [3:0]    credit_write_egress,
@@ -280,17 +279,30 @@ module register_port (
     if (reset) begin
       for (int e = 0; e < 12; e++) begin
         limit[e] <= 3'd7;
-        for (int i = 0; i < 12; i++) begin
-          weight[e][i] <= 4'd0;
-        end
       end
     end else if (write_access) begin
       for (int e = 0; e < 12; e++) begin
         if (limit_hit && index_select[e]) begin
           limit[e] <= wdata[2:0];
         end
+      end
+    end
+  end
+
+  // A weight is written one edge after the access, from the strobe of its
+  // egress. The weights lie in the matcher's slices across the die, and each
+  // strobe register drives only the 48 weight bits of its own slice.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int e = 0; e < 12; e++) begin
         for (int i = 0; i < 12; i++) begin
-          if (weight_hit && egress_select[e] && index_select[i]) begin
+          weight[e][i] <= 4'd0;
+        end
+      end
+    end else begin
+      for (int e = 0; e < 12; e++) begin
+        for (int i = 0; i < 12; i++) begin
+          if (weight_write_valid[e] && index_select[i]) begin
             weight[e][i] <= wdata[3:0];
           end
         end
@@ -308,15 +320,14 @@ module register_port (
   // write strobes
   always_ff @(posedge clock) begin
     if (reset) begin
-      weight_write_valid <= 1'b0;
+      weight_write_valid <= 12'd0;
       credit_write_valid <= 1'b0;
     end else begin
-      weight_write_valid <= write_access && weight_hit;
+      weight_write_valid <= {12{write_access && weight_hit}} & egress_select;
       credit_write_valid <= write_access && credit_hit;
     end
   end
 
-  assign weight_write_egress = address[7:4];
   assign weight_write_ingress = address[3:0];
   assign credit_write_egress = address[5:2];
   assign credit_write_class = address[1:0];
