@@ -195,7 +195,7 @@ module egress_scheduler #(
   logic [59:0]  load_queue;
   logic [107:0] load_size;
   logic [47:0]  load_info;
-  logic [11:0]  refill_valid;
+  logic [143:0] refill_valid;
   logic [107:0] refill_size;
   logic [47:0]  refill_info;
   logic [11:0]  pop_valid;
@@ -321,7 +321,7 @@ module egress_scheduler #(
       .load_queue(load_queue[5*i +: 5]),
       .load_size(load_size[9*i +: 9]),
       .load_info(load_info[4*i +: 4]),
-      .refill_valid(refill_valid[i]),
+      .refill_valid(refill_valid[12*i +: 12]),
       .refill_size(refill_size[9*i +: 9]),
       .refill_info(refill_info[4*i +: 4]),
       .pop_handle(handles[17*i +: 17]),

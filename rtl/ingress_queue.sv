@@ -15,7 +15,7 @@ module ingress_queue (
   output logic [4:0]  load_queue,
   output logic [8:0]  load_size,
   output logic [3:0]  load_info,
-  output logic        refill_valid,
+  output logic [11:0] refill_valid,
   output logic [8:0]  refill_size,
   output logic [3:0]  refill_info,
   output logic [16:0] pop_handle,
@@ -594,15 +594,19 @@ module ingress_queue (
     end
   end
 
-  // refill valid, a register
+  // refill valid, one register for the two queues of each egress
   // The count test is made one edge ahead, on the counts that the popped
-  // queue will hold when its pop is seen, so the matcher's summaries across
-  // the die are driven straight from this register.
+  // queue will hold when its pop is seen. Each register drives only the two
+  // summaries in its egress's slice of the matcher, across the die.
+  logic [23:0] refill_due;
+
+  assign refill_due = pop_select & deep_after;
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      refill_valid <= 1'b0;
+      refill_valid <= 12'd0;
     end else begin
-      refill_valid <= pop_valid && (pop_select & deep_after) != 24'd0;
+      refill_valid <= {12{pop_valid}} & (refill_due[11:0] | refill_due[23:12]);
     end
   end
 

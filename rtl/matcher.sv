@@ -11,7 +11,7 @@ module matcher #(
   input  logic [59:0]   load_queue,
   input  logic [107:0]  load_size,
   input  logic [47:0]   load_info,
-  input  logic [11:0]   refill_valid,
+  input  logic [143:0]  refill_valid,
   input  logic [107:0]  refill_size,
   input  logic [47:0]   refill_info,
   output logic [11:0]   pop_valid,
@@ -143,7 +143,7 @@ module matcher #(
 
       assign pop = popping[i][q];
       assign load = load_valid[i] && loaded_queue == q;
-      assign refill = refill_valid[i] && previous_valid[i] && previous_popped[i][q];
+      assign refill = refill_valid[12*i + q % 12] && previous_valid[i] && previous_popped[i][q];
 
       // A P/C entry holds its completion flag and the NP enqueue number of
       // the pair when it arrived. While that number equals the pair's NP
