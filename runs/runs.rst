@@ -406,6 +406,36 @@ reached.
      - \-
      - 204,237
      - 29,715
+   * - main-2
+     - c603775, 8 threads, repair over every failing endpoint
+     - detailed placement
+     - -0.172
+     - -338.1
+     - -0.014
+     - \-
+     - \-
+     - 192,922
+     - 28,207
+   * - refill-1
+     - 65995f9 (registered refill valid, weight strobes), 6 threads
+     - detailed placement
+     - -0.234
+     - -335.3
+     - -0.014
+     - \-
+     - \-
+     - 194,224
+     - 28,422
+   * - refill-2
+     - 6d61726 (refill valid for each slice), 4 threads
+     - detailed placement
+     - -0.162
+     - -231.9
+     - -0.014
+     - \-
+     - \-
+     - 192,559
+     - 28,156
 
 Records
 -------
@@ -437,3 +467,4 @@ Records
    bench_time
    summary_regions
    trunk_layers
+   refill_and_weight_paths

@@ -33,7 +33,11 @@ clock transition stays within 60 ps. With the queue summaries of each egress
 placed in its slice's region, placement misses by 163.9 ps (run summary-a)
 where it missed by 275.2 ps, and the credit loop no longer leads. After
 its clock tree it misses by 283.6 ps (runs summary-a and main-1), on the
-enables of the queue summaries' clock gates. An M8 mesh
+enables of the queue summaries' clock gates. The current RTL (commit
+6d61726) registers the refill valid for each slice and the weight-write
+strobe for each egress, and placement misses by 161.5 ps with 31% less
+total negative slack (run refill-2); the grant cycle and the accept loop
+now lead. An M8 mesh
 in the power grid brings an estimate of the drop on route-7's database to
 8.7% on VSS and 3.9% on VDD. Line rate under backlogged loads is short of
 its target.
@@ -42,22 +46,23 @@ its target.
 
 Bench figures come from the whole sign-off runs on route-7 (RTL 3e43612) and
 the test command on 25af2cb (RTL of c603775, fairness run with every pair at
-weight 16 beside another for 450 matches), which agree. Layout figures name
+weight 16 beside another for 450 matches), which agree, and the test command
+on 6d61726 gives every bench figure again. Layout figures name
 their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs rb-2, summary-a, main-1, readback-2, weights-1 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model | bench `test=fairness` |
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 75.5% / 47.4% | bench `test=matching` |
-| Coverage | 90% of lines and branches | 99.8% / 99.2% (c603775) | the figures from the test command on c603775; its coverage check passes again on 37d1cb8 and in route-7 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the two survivors change no port, see the specification) | test command on 37d1cb8, sign-off mutants in route-7 |
-| Cells | about 50,000 | 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs readback-2, rb-2, route-7 |
+| Coverage | 90% of lines and branches | 99.8% / 99.2% (c603775, and 864 of 866 lines and 356 of 359 branches on 6d61726) | the figures from the test command on c603775 and 6d61726; its coverage check passes again on 37d1cb8 and in route-7 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the two survivors change no port, see the specification) | test command on 37d1cb8 and on 6d61726 (same two survivors), sign-off mutants in route-7 |
+| Cells | about 50,000 | 163,133 after synthesis and 192,559 after placement for 6d61726, 148,880 logic cells in sign-off's size check against its 150,000 (refill-2); 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs refill-2, readback-2, rb-2, route-7 |
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for c603775, 25550ce, 3e43612 and 56b34f6 | runs readback-2, weights-1, route-6, loops-1 floorplan |
-| Utilization at start | 46% | 45.61% of the L's core (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs readback-2, route-6, route-7 |
+| Utilization at start | 46% | 45.72% of the L's core (refill-2), 45.61% (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs refill-2, readback-2, route-6, route-7 |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 5.3% in the routed block | `make own-check-floorplan` on route-7 |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 without overflow at global route; sign-off DRC fails with one router iteration (20 of 23 rule groups, 45,297 router markers) | run route-7, sign-off drc |
@@ -126,8 +131,19 @@ Open:
   kit Liberty's 4.85 mW at the workload plus the 1.5 mW that the limits
   add), still needs VSS feed points nearer than 25 to 30 um. See
   `runs/route_7.rst`
-- timing: placement misses by 163.9 ps (summary-a, RTL c603775), against
-  the 55 ps that the placed design must meet. Until then each egress's
+- timing: placement misses by 161.5 ps (refill-2, RTL 6d61726), against
+  the 55 ps that the placed design must meet. Registering the refill valid
+  for each slice and the weight-write strobe for each egress took the refill
+  and weight-write groups out of the lead and the total negative slack from
+  -338.1 ns to -231.9 ns (`runs/refill_and_weight_paths.rst`). The grant
+  cycle and the accept loop lead at -150 to -162 ps, each with the 8-bit
+  compares mapped as ripples of majority cells (260 to 390 ps) and 300 to
+  400 ps of repeaters, and their worst slack moves by up to 60 ps between
+  placements. The new refill registers' own inputs cross the die (-158.8 ps),
+  and taking each queue's count to its own summary is the next step. Only
+  1,120 logic cells remain under the size limit, which rules out mapping
+  those cones for delay (scratch trials gave 17,000 to 21,000 more gates).
+  Before this, placement missed by 163.9 ps (summary-a, RTL c603775). Until then each egress's
   credit compare sat beside the queue summaries near the SRAMs, its least-tag
   select in the slice and its grant registers near the accept logic, so the
   loop crossed the die three times (-275.2 ps placed, -246.4 ps at global
@@ -181,11 +197,11 @@ Open:
   (`runs/notch_corner.rst`)
 - the SRAM read path to the dispatch's `gnt_desc` crosses the die from the
   SRAM field to the notch with no register between
-- RTL freeze is not declared, because the credit loop still needs an RTL
-  change. The outline that 46% utilization gives for the current RTL
-  (that of c603775, 24,727.8 um2 after synthesis) is unchanged from
+- RTL freeze is not declared, because the grant cycle and the accept loop
+  still need RTL changes. The outline that 46% utilization gives for the
+  current RTL (6d61726, 24,786.1 um2 after synthesis) is unchanged from
   3e43612: a 259.20 um square bounding box (67,184.6 um2) less a 103.68 um
-  notch, 45.61% of the L's core
+  notch, 45.72% of the L's core (refill-2)
 - the cell count is about three times the planned 50,000; the specification
   corrects the planned size, and no function was cut
 - the flow's stages take long at this size: at 12 threads route-7 took 52
