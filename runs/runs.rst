@@ -436,6 +436,17 @@ reached.
      - \-
      - 192,559
      - 28,156
+   * - ci-14
+     - 2bc8003 (refill and weight-write registers, record)
+     - CI on a fresh clone in 16 minutes, beside another placement: all six
+       steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
