@@ -144,9 +144,15 @@ On refill-2 the new registers cost a path of their own (``other`` above)::
      -> 515 ps of repeaters -> ingress[0].queue.refill_valid[10]              -158.8 ps
 
 The placer puts each register beside the summaries that it drives, so its
-input crosses the die. Comparing each queue's count register where the
-queue's own summary meets the pop register avoids both nets, and is the
-next step.
+input crosses the die. Run refill-3 (a trial on 65995f9 that is not kept, 8
+threads) took each queue's count test from its count register to the
+queue's own summary, where the pop register meets it, in place of the
+registered refill valid. Synthesis gave 162,309 cells, 824 fewer than
+refill-2. Placement ended at -233.3 ps and -283.7 ns (hold -15.2 ps,
+195,291 cells, 28,605 um2, SLVT 3.9%). The refill registers' path is gone,
+but the summary entries came out at -88.7 ps over 1,008 endpoints (-34.6
+ns), and the grant and accept loops again led at -219 to -233 ps. The
+change is not adopted, and refill-2 is the current RTL.
 
 Two synthesis trials on c603775, in a scratch folder and not placed, bear on
 the compares. Mapping the whole design with the platform's delay script gave

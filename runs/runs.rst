@@ -436,6 +436,17 @@ reached.
      - \-
      - 192,559
      - 28,156
+   * - refill-3
+     - 65995f9 with a refill ready for each queue (trial, not kept), 8
+       threads
+     - detailed placement
+     - -0.233
+     - -283.7
+     - -0.015
+     - \-
+     - \-
+     - 195,291
+     - 28,605
    * - ci-14
      - 2bc8003 (refill and weight-write registers, record)
      - CI on a fresh clone in 16 minutes, beside another placement: all six

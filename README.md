@@ -140,7 +140,8 @@ Open:
   compares mapped as ripples of majority cells (260 to 390 ps) and 300 to
   400 ps of repeaters, and their worst slack moves by up to 60 ps between
   placements. The new refill registers' own inputs cross the die (-158.8 ps),
-  and taking each queue's count to its own summary is the next step. Only
+  and taking each queue's count test to its own summary instead (refill-3)
+  did no better. Only
   1,120 logic cells remain under the size limit, which rules out mapping
   those cones for delay (scratch trials gave 17,000 to 21,000 more gates).
   Before this, placement missed by 163.9 ps (summary-a, RTL c603775). Until then each egress's
