@@ -141,7 +141,9 @@ Open:
   400 ps of repeaters, and their worst slack moves by up to 60 ps between
   placements. The new refill registers' own inputs cross the die (-158.8 ps),
   and taking each queue's count test to its own summary instead (refill-3)
-  did no better. Only
+  did no better. In the accept loop, the NP grant numbers could count from
+  the registered pop, with the pop of the last edge added where they are
+  compared, which takes the accept out of that group; not built. Only
   1,120 logic cells remain under the size limit, which rules out mapping
   those cones for delay (scratch trials gave 17,000 to 21,000 more gates).
   Before this, placement missed by 163.9 ps (summary-a, RTL c603775). Until then each egress's
