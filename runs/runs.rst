@@ -458,6 +458,17 @@ reached.
      - \-
      - \-
      - \-
+   * - ci-15
+     - f72be0e (records and README of this pass)
+     - CI on a fresh clone in 17 minutes, beside a clock tree stage: all six
+       steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
