@@ -162,5 +162,8 @@ select and eligibility cones with it first, at a 500 ps target, gave 156,517
 gates. Both are beyond the 1,120 logic cells left under the size limit.
 
 Not checked: the clock tree, routing, and hold beyond the ideal-clock
-figure. The three runs used different thread counts, which main-1 and
+figure. The clock tree stage of refill-2 was started at 6 threads with
+the default setup repair over every failing endpoint, and was stopped
+after 1 h 55 min still inside that repair, so it gave no figures. The
+earlier trees repaired the worst path only (``REPAIR_TNS_PERCENT`` 0). The three runs used different thread counts, which main-1 and
 summary-a had shown to give the same result to the digit.
