@@ -762,7 +762,8 @@ leaf buffer still passes one trunk buffer per level. A segment longer than
 
 The 749 clock gates of the netlist keep their test enable on ``test_mode``. A
 gate whose registers lie further apart is cloned, one copy beside each local
-group, with the same enables. Timing repair leaves the tree's buffers as they
+group, with the same enables, and a gate further than 20 um from the centre of
+its registers is placed beside them. Timing repair leaves the tree's buffers as they
 are and may not move the gates to SLVT, because swapping them for speed
 unbalances the tree.
 

@@ -89,6 +89,8 @@ set_dont_use [get_lib_cells */ICG*_SL]
 repair_design_free
 detailed_placement
 estimate_parasitics -placement
+swap_failing_to_slvt 0
+estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
 # Setup repair resizes drivers and removes buffers, and in route-5 the stage ended with 42 nets over the slew
 # limit (up to 741 ps, a NAND2x1 driving 11 loads across 175 um). Slew is repaired again before hold repair.

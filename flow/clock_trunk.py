@@ -186,6 +186,7 @@ gate_fanout = int(settings["CLOCK_GATE_FANOUT"])
 gates = [inst for inst in block.getInsts() if is_clock_gate(inst)]
 test_enables = [(located(gate), gate.findITerm("SE").getNet()) for gate in gates if gate.findITerm("SE").getNet()]
 cloned = 0
+moved = 0
 for inst in gates:
     gated = inst.findITerm("GCLK").getNet()
     if gated is None:
@@ -207,14 +208,17 @@ for inst in gates:
         master = large_gate if len(group) > gate_fanout else small_gate
         if gate.getMaster() != master:
             gate.swapMaster(master)
-        if len(groups) > 1:
+        # A gate left far from its registers is moved to them as well: the register port's read-data gate,
+        # placed 45 um from its 30 registers, gave them 109.5 ps of clock transition.
+        if len(groups) > 1 or distance(located(gate), mean_point(group)) > micron(float(settings["CLOCK_GATE_SPAN"])):
             place_at(gate, *mean_point(group))
+            moved += 1
             # test_mode reaches the gates through a tree built by location, so a moved gate takes its nearest branch
             here = located(gate)
             gate.findITerm("SE").disconnect()
             gate.findITerm("SE").connect(min(test_enables, key=lambda enable: distance(enable[0], here))[1])
 large = sum(1 for inst in block.getInsts() if inst.getMaster() == large_gate)
-report = [f"clock gates: {len(gates)} in the netlist, {cloned} clones added, {large} of all gates {large_gate.getName()}"]
+report = [f"clock gates: {len(gates)} in the netlist, {cloned} clones added, {moved} placed beside their registers, {large} of all gates {large_gate.getName()}"]
 
 trunk_buffers = []
 for clock in CLOCK_PORTS:

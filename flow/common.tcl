@@ -105,3 +105,52 @@ proc report_stage {stage} {
   close $summary
   puts [exec cat $reports/${stage}_summary.rpt]
 }
+
+# Threshold flavour by slack
+# Setup repair leaves most cells of failing paths on LVT, although SLVT is allowed for up to a third of the cells.
+# Each cell whose worst pin slack at the slow corner lies below the margin (ps) moves to its SLVT twin, worst first,
+# until the SLVT share reaches SLVT_SWAP_SHARE. Clock gates stay LVT, as do cells held from repair. The caller
+# estimates parasitics again.
+proc swap_failing_to_slvt {margin} {
+  set cells 0
+  set fast_cells 0
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL $master]} {
+      incr fast_cells
+      continue
+    }
+    if {[string match ICG* $master] || [string match TIE* $master] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < $margin} {
+      lappend candidates [list $worst [$inst getName] [regsub {_L$} $master _SL]]
+    }
+  }
+  set limit [expr {int($::env(SLVT_SWAP_SHARE) * $cells) - $fast_cells}]
+  set swapped 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    if {$swapped >= $limit} {
+      break
+    }
+    set twin [get_lib_cells -quiet */[lindex $candidate 2]]
+    if {$twin ne ""} {
+      replace_cell [lindex $candidate 1] [lindex $twin 0]
+      incr swapped
+    }
+  }
+  puts [format "swap_failing_to_slvt: %d of %d cells below %s ps, %d moved to SLVT, share %.1f%%" \
+    [llength $candidates] $cells $margin $swapped [expr {100.0 * ($fast_cells + $swapped) / max($cells, 1)}]]
+}

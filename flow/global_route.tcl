@@ -70,6 +70,8 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
 
   # setup
   estimate_parasitics -global_routing
+  swap_failing_to_slvt 0
+  estimate_parasitics -global_routing
   # Each pass re-times the whole block with global-route parasitics, about three minutes at this size, so the
   # number of passes is bounded.
   repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75 \
