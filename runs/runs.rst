@@ -469,6 +469,60 @@ reached.
      - \-
      - \-
      - \-
+   * - tree-1
+     - 6d61726, refill-2's placement, 6 threads, repair of the worst path
+     - clock tree with its repairs
+     - -0.215
+     - -297.6
+     - 0.007
+     - \-
+     - \-
+     - 203,903
+     - 29,673
+   * - slvt-1
+     - 6d61726, failing cells to SLVT ahead of repair, 6 threads
+     - clock tree with its repairs, gates beside their registers; detailed
+       placement -0.085, -11.8 ns
+     - -0.212
+     - -120.6
+     - -0.008
+     - \-
+     - \-
+     - 209,822
+     - 30,286
+   * - slvt-2
+     - 6d61726, repair, then failing cells to SLVT and repair twice, 6
+       threads (tree 5 threads)
+     - clock tree with its repairs; detailed placement -0.058, -0.5 ns
+     - -0.212
+     - -76.6
+     - -0.008
+     - \-
+     - \-
+     - 209,866
+     - 30,302
+   * - slvt-3
+     - 6d61726, slvt-2's placement stage with ABC's buffers removed before
+       global placement (not kept), 4 threads
+     - detailed placement
+     - -0.121
+     - -18.9
+     - -0.018
+     - \-
+     - \-
+     - 190,828
+     - 28,103
+   * - slvt-4
+     - 6d61726, slvt-2 with the failing paths' buffers removed and the nets
+       buffered again, 6 threads
+     - detailed placement (1 h 30 min)
+     - 0.001
+     - 0.0
+     - -0.019
+     - \-
+     - \-
+     - 193,086
+     - 28,235
 
 Records
 -------
@@ -501,3 +555,4 @@ Records
    summary_regions
    trunk_layers
    refill_and_weight_paths
+   threshold_flavour

@@ -37,7 +37,12 @@ enables of the queue summaries' clock gates. The current RTL (commit
 6d61726) registers the refill valid for each slice and the weight-write
 strobe for each egress, and placement misses by 161.5 ps with 31% less
 total negative slack (run refill-2); the grant cycle and the accept loop
-now lead. An M8 mesh
+now lead. Moving the cells of failing paths to SLVT after repair, and
+buffering the nets of the paths that still fail again whole, takes
+placement to +1.1 ps with no failing endpoint (run slvt-4), within the 55
+ps that the placed design must meet. After the clock tree, the placement
+with the swap alone misses by 212.3 ps on a scan output path (slvt-2). An
+M8 mesh
 in the power grid brings an estimate of the drop on route-7's database to
 8.7% on VSS and 3.9% on VDD. Line rate under backlogged loads is short of
 its target.
@@ -52,7 +57,7 @@ their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps, TNS -76.6 ns (slvt-2); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
@@ -64,11 +69,11 @@ their run in `runs/runs.rst`.
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for c603775, 25550ce, 3e43612 and 56b34f6 | runs readback-2, weights-1, route-6, loops-1 floorplan |
 | Utilization at start | 46% | 45.72% of the L's core (refill-2), 45.61% (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs refill-2, readback-2, route-6, route-7 |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
-| SLVT share | at most 32% | 5.3% in the routed block | `make own-check-floorplan` on route-7 |
+| SLVT share | at most 32% | 27.9% after placement (slvt-4), 26.1% after the clock tree (slvt-2); 5.3% in the routed block of route-7 | stage summaries of slvt-4 and slvt-2, `make own-check-floorplan` on route-7 |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 without overflow at global route; sign-off DRC fails with one router iteration (20 of 23 rule groups, 45,297 router markers) | run route-7, sign-off drc |
 | Static IR drop | 2% per rail | 33.2% on VSS (232 mV at the SRAM of ingress 9) and 9.5% on VDD, in the west of the SRAM field; estimated with the M8 mesh on the same database: 8.7% on VSS (60.7 mV, same SRAM) and 3.9% on VDD | sign-off ir on route-7, estimate in `runs/power_mesh.rst`, **open** |
 | Clock trunks | M6 and M7 only | 401 trunk nets with 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes on M2 to M5 off every pin outline after detailed routing: the trunk report fails | `make trunk-report` on route-7 |
-| Clock transition | at most 60 ps | 43.2 ps after the clock tree stage of rb-2 and 55.9 ps of weights-2 (placement parasitics, every clock pin of both clocks); 112.2 ps in route-7 before the tree changes of 76b2417 | runs rb-2, weights-2, route-7 |
+| Clock transition | at most 60 ps | 47.6 ps after the clock tree stages of slvt-1 and slvt-2 (placement parasitics, every clock pin of both clocks); 109.5 ps in tree-1, before every clock gate was placed beside its registers; 112.2 ps in route-7 before the tree changes of 76b2417 | runs slvt-1, slvt-2, tree-1, route-7 |
 | Clock arrival at port registers | within 5% of the period (55.6 ps) of the mean | 86.7 ps at SS, 107 of 1,992 port registers over | sign-off clocks on route-7, **open** |
 | Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the routed block (route-7) |
 | Equivalence | final netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the routed block (route-7) |
@@ -102,10 +107,16 @@ Closed:
   crossings), function checks (bench, coverage, mutants, gate simulation),
   placement, macros, grid, parasitics, corners, power, SDC, constrained
   paths and exceptions pass
+- placement timing within the 55 ps that the placed design must meet:
+  +1.1 ps, TNS 0 (slvt-4, RTL 6d61726). After setup repair the cells
+  of failing paths move to SLVT (28% of the cells), repair runs again, and
+  the repeaters of the paths that still fail are removed and the nets
+  buffered again whole (`runs/threshold_flavour.rst`)
 - a clock tree whose transition stays within 60 ps on every clock pin
-  (43.2 ps at most after the tree stage of rb-2, 55.9 ps on weights-2): the `reg_clk` gates'
-  leaf buffers hang on taps of their own, and larger clock gates drive more
-  than 12 registers (commit 76b2417, `runs/clock_transition.rst`)
+  (47.6 ps at most after the tree stages of slvt-1 and slvt-2, 43.2 ps on
+  rb-2): the `reg_clk` gates' leaf buffers hang on taps of their own, larger
+  clock gates drive more than 12 registers (commit 76b2417,
+  `runs/clock_transition.rst`), and every gate stands beside its registers
 - own checks on the routed block: scan shift simulation of the final netlist
   (16 chains), four-state simulation, the floorplan check (pins, macros, 16
   chains traced, 57.1% of the L's core, SLVT 5.3%), the aging derate that
@@ -131,40 +142,16 @@ Open:
   kit Liberty's 4.85 mW at the workload plus the 1.5 mW that the limits
   add), still needs VSS feed points nearer than 25 to 30 um. See
   `runs/route_7.rst`
-- timing: placement misses by 161.5 ps (refill-2, RTL 6d61726), against
-  the 55 ps that the placed design must meet. Registering the refill valid
-  for each slice and the weight-write strobe for each egress took the refill
-  and weight-write groups out of the lead and the total negative slack from
-  -338.1 ns to -231.9 ns (`runs/refill_and_weight_paths.rst`). The grant
-  cycle and the accept loop lead at -150 to -162 ps, each with the 8-bit
-  compares mapped as ripples of majority cells (260 to 390 ps) and 300 to
-  400 ps of repeaters, and their worst slack moves by up to 60 ps between
-  placements. The new refill registers' own inputs cross the die (-158.8 ps),
-  and taking each queue's count test to its own summary instead (refill-3)
-  did no better. In the accept loop, the NP grant numbers could count from
-  the registered pop, with the pop of the last edge added where they are
-  compared, which takes the accept out of that group; not built. Only
-  1,120 logic cells remain under the size limit, which rules out mapping
-  those cones for delay (scratch trials gave 17,000 to 21,000 more gates).
-  Before this, placement missed by 163.9 ps (summary-a, RTL c603775). Until then each egress's
-  credit compare sat beside the queue summaries near the SRAMs, its least-tag
-  select in the slice and its grant registers near the accept logic, so the
-  loop crossed the die three times (-275.2 ps placed, -246.4 ps at global
-  route in rb-2; moving the weights into the slices as well, 25550ce, made
-  it worse and was taken back, `runs/weights_in_slices.rst`). The slice
-  regions now hold the summaries too (`runs/summary_regions.rst`), and the
-  misses spread over five groups at -139 to -164 ps: the credit loop inside
-  a slice, the refill data and its write enables from the SRAMs and ingress
-  queues into the far slices, the weight write from the register port, and
-  the grant select. TNS grew to -329.1 ns. After the clock tree the same
-  placement misses by 283.6 ps (summary-a, and main-1 from an empty build
-  folder, which gives every figure again), where rb-2's tree missed by
-  275.5 ps: the refill write enables land on the clock gates of the queue
-  summaries, whose clock arrives 100 to 120 ps before their registers'. A
-  clock gate fanout of 13 (one gate for each 13-register summary slot,
-  driving it directly) or a register stage on the refill enable at the slice
-  would take the gate out of that path; neither is built. The global route
-  of this placement has not finished
+- timing after the clock tree: the tree stage of slvt-2 misses by 212.3 ps
+  (TNS -76.6 ns) on the scan output of chain 14, whose `set_max_delay`
+  counts the launch clock's 346 ps of latency against a fixed bound and
+  whose last flop lies about 250 um from its pin; next come the queue
+  summaries' clock gate enables (-153.1 ps, the gates clocked about 100 ps
+  ahead of their registers) and `scan_en` into the `reg_clk` registers
+  (-86.1 ps). None of these is mended yet, and no placement of the current
+  flow has been routed (`runs/threshold_flavour.rst`). Before the SLVT swap
+  the tree of refill-2 missed by 215.4 ps (tree-1), and earlier trees by
+  275.5 to 283.6 ps (rb-2, summary-a, main-1)
 - clock: the trunk report fails on route-7, with 12,699 trunk shapes on M2
   to M5 after detailed routing, most of them at the leaf buffers' pins, in
   the via stacks' guides but outside the cell outline. The report now ends
@@ -200,8 +187,9 @@ Open:
   (`runs/notch_corner.rst`)
 - the SRAM read path to the dispatch's `gnt_desc` crosses the die from the
   SRAM field to the notch with no register between
-- RTL freeze is not declared, because the grant cycle and the accept loop
-  still need RTL changes. The outline that 46% utilization gives for the
+- RTL freeze is not declared: the line rate still needs further match
+  rounds in the RTL, and no placement of the current flow has been routed.
+  The outline that 46% utilization gives for the
   current RTL (6d61726, 24,786.1 um2 after synthesis) is unchanged from
   3e43612: a 259.20 um square bounding box (67,184.6 um2) less a 103.68 um
   notch, 45.72% of the L's core (refill-2)
