@@ -53,6 +53,13 @@ the electrical repair inserted 595 in 355 nets, setup repair ended at
 
 Hold is repaired in the clock tree stage.
 
+.. image:: placement.png
+   :alt: Run slvt-4, the placed block: the twelve SRAMs in the west, the egress slice regions east of them, the notch at the northeast
+
+The picture is slvt-4's placed database, made with ``flow/layout_image.tcl``
+(``make layout-image LAYOUT_SOURCE=`` the stage's ``4_place.odb``), which
+also writes ``runs/layout.png``; that file stays route-7's.
+
 Run slvt-3 tried one change more: the 14,239 BUFx2 that ABC adds for fanout
 were removed before global placement, so that every net is buffered by
 placement. The electrical repair then inserted 39,002 buffers in 14,450
