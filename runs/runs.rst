@@ -523,6 +523,17 @@ reached.
      - \-
      - 193,086
      - 28,235
+   * - ci-16
+     - 77ced5c (SLVT swap and rebuffering in placement, records)
+     - CI on a fresh clone in 14 minutes, beside a clock tree and a global
+       route: all six steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------

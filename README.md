@@ -198,13 +198,15 @@ Open:
 - the flow's stages take long at this size: at 12 threads route-7 took 52
   min for the clock tree, 12 min for the global route without repairs, 2 h
   37 min for pin access and one router iteration (47.2 GB peak), 12 min to
-  the GDS; the placement of weights-1 took 1 h 50 min at 6 threads (73 min
+  the GDS; the detailed placement stage of slvt-4 (three setup repairs, two
+  swaps and the rebuffering) took 1 h 30 min at 6 threads and its electrical
+  repair before it about 50 min; the placement of weights-1 took 1 h 50 min at 6 threads (73 min
   of it in the electrical repair), its clock tree 54 min and its global
   route with repairs 82 min (rb-2: 63 and 90 min); the whole sign-off run on route-7 took 5 h
   5 min at 8 jobs, mostly the two constraint audits of the slow corner (about
   an hour each, one thread) and the routing check
 - CI takes 14 to 35 minutes beside flow runs (fresh clones, all steps
-  passing; ci-12 on b04b1fd and ci-13 on 82c34fe in 14 minutes each beside one flow run, ci-14 on 2bc8003 in 16 minutes beside a placement and ci-15 on f72be0e in 17 minutes beside a clock tree, ci-11
+  passing; ci-12 on b04b1fd and ci-13 on 82c34fe in 14 minutes each beside one flow run, ci-14 on 2bc8003 in 16 minutes beside a placement and ci-15 on f72be0e in 17 minutes beside a clock tree, ci-16 on 77ced5c in 14 minutes beside a clock tree and a global route, ci-11
   in 26 minutes beside three runs), against the aim of 20
 
 ## Use
