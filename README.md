@@ -199,8 +199,8 @@ Open:
   min for the clock tree, 12 min for the global route without repairs, 2 h
   37 min for pin access and one router iteration (47.2 GB peak), 12 min to
   the GDS; the detailed placement stage of slvt-4 (three setup repairs, two
-  swaps and the rebuffering) took 1 h 30 min at 6 threads and its electrical
-  repair before it about 50 min; the placement of weights-1 took 1 h 50 min at 6 threads (73 min
+  swaps and the rebuffering) took 1 h 30 min at 6 threads, after
+  the electrical repair of refill-2 (about 50 min), which it reused; the placement of weights-1 took 1 h 50 min at 6 threads (73 min
   of it in the electrical repair), its clock tree 54 min and its global
   route with repairs 82 min (rb-2: 63 and 90 min); the whole sign-off run on route-7 took 5 h
   5 min at 8 jobs, mostly the two constraint audits of the slow corner (about
