@@ -514,15 +514,16 @@ reached.
      - 28,103
    * - slvt-4
      - 6d61726, slvt-2 with the failing paths' buffers removed and the nets
-       buffered again, 6 threads
-     - detailed placement (1 h 30 min)
-     - 0.001
-     - 0.0
-     - -0.019
+       buffered again, 6 threads (tree 8 threads)
+     - clock tree with its repairs (62 min); detailed placement +0.001,
+       TNS 0 (1 h 30 min)
+     - -0.212
+     - -38.4
+     - -0.008
      - \-
      - \-
-     - 193,086
-     - 28,235
+     - 209,835
+     - 30,289
    * - ci-16
      - 77ced5c (SLVT swap and rebuffering in placement, records)
      - CI on a fresh clone in 14 minutes, beside a clock tree and a global

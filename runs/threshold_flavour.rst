@@ -197,6 +197,16 @@ slvt-2, from ``match.grant_relative``), whose gates are clocked about
 100 ps ahead of their registers, and ``scan_en`` into the ``reg_clk``
 registers (-86.1 ps). Neither is mended yet.
 
+The tree of slvt-4 ends with the same worst path. Its other misses are
+the scan outputs of chains 11 to 13 (-90.4 to -126.0 ps), ``scan_en`` into
+the ``reg_clk`` registers (-77.6 ps), and, between core registers, the
+credit loop at -87.3 ps::
+
+   -212.3  ingress[0].queue.held[20]          -> scan_out[14]
+   -126.0  match.egress[1].candidates[40]     -> scan_out[12]
+   -117.8  match.ingress[8].queue[0].posted.summary.slot[1].entry[9] -> scan_out[13]
+    -87.3  match.egress[6].credits.data[0][2] -> match.egress[6].credits.charge_size[5]
+
 .. list-table::
    :header-rows: 1
 
@@ -236,9 +246,18 @@ registers (-86.1 ps). Neither is mended yet.
      - 30,302
      - 26.1%
      - 47.6
+   * - slvt-4, 8 threads, 62 min
+     - -212.3
+     - -38.4
+     - -7.6
+     - 14,241
+     - 209,835
+     - 30,289
+     - 26.1%
+     - 47.6
 
 Every figure comes from the stage's own summary and clock reports with
 placement parasitics. The SLVT cells raise leakage, which no limit bounds,
 and the hold buffers grow by about 5,700 over tree-1, since the swapped
-paths are faster at the fast corner as well. Neither placement has been
-routed yet.
+paths are faster at the fast corner as well. None of these placements has
+been routed yet.

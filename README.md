@@ -40,8 +40,8 @@ total negative slack (run refill-2); the grant cycle and the accept loop
 now lead. Moving the cells of failing paths to SLVT after repair, and
 buffering the nets of the paths that still fail again whole, takes
 placement to +1.1 ps with no failing endpoint (run slvt-4), within the 55
-ps that the placed design must meet. After the clock tree, the placement
-with the swap alone misses by 212.3 ps on a scan output path (slvt-2). An
+ps that the placed design must meet. After its clock tree it misses by
+212.3 ps on a scan output path, and by 87.3 ps between core registers. An
 M8 mesh
 in the power grid brings an estimate of the drop on route-7's database to
 8.7% on VSS and 3.9% on VDD. Line rate under backlogged loads is short of
@@ -57,7 +57,7 @@ their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps, TNS -76.6 ns (slvt-2); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps on a scan output, -87.3 ps between core registers, TNS -38.4 ns (slvt-4); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
@@ -69,11 +69,11 @@ their run in `runs/runs.rst`.
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for c603775, 25550ce, 3e43612 and 56b34f6 | runs readback-2, weights-1, route-6, loops-1 floorplan |
 | Utilization at start | 46% | 45.72% of the L's core (refill-2), 45.61% (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs refill-2, readback-2, route-6, route-7 |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
-| SLVT share | at most 32% | 27.9% after placement (slvt-4), 26.1% after the clock tree (slvt-2); 5.3% in the routed block of route-7 | stage summaries of slvt-4 and slvt-2, `make own-check-floorplan` on route-7 |
+| SLVT share | at most 32% | 27.9% after placement, 26.1% after the clock tree (slvt-4); 5.3% in the routed block of route-7 | stage summaries of slvt-4, `make own-check-floorplan` on route-7 |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 without overflow at global route; sign-off DRC fails with one router iteration (20 of 23 rule groups, 45,297 router markers) | run route-7, sign-off drc |
 | Static IR drop | 2% per rail | 33.2% on VSS (232 mV at the SRAM of ingress 9) and 9.5% on VDD, in the west of the SRAM field; estimated with the M8 mesh on the same database: 8.7% on VSS (60.7 mV, same SRAM) and 3.9% on VDD | sign-off ir on route-7, estimate in `runs/power_mesh.rst`, **open** |
 | Clock trunks | M6 and M7 only | 401 trunk nets with 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes on M2 to M5 off every pin outline after detailed routing: the trunk report fails | `make trunk-report` on route-7 |
-| Clock transition | at most 60 ps | 47.6 ps after the clock tree stages of slvt-1 and slvt-2 (placement parasitics, every clock pin of both clocks); 109.5 ps in tree-1, before every clock gate was placed beside its registers; 112.2 ps in route-7 before the tree changes of 76b2417 | runs slvt-1, slvt-2, tree-1, route-7 |
+| Clock transition | at most 60 ps | 47.6 ps after the clock tree stages of slvt-1, slvt-2 and slvt-4 (placement parasitics, every clock pin of both clocks); 109.5 ps in tree-1, before every clock gate was placed beside its registers; 112.2 ps in route-7 before the tree changes of 76b2417 | runs slvt-1, slvt-2, slvt-4, tree-1, route-7 |
 | Clock arrival at port registers | within 5% of the period (55.6 ps) of the mean | 86.7 ps at SS, 107 of 1,992 port registers over | sign-off clocks on route-7, **open** |
 | Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the routed block (route-7) |
 | Equivalence | final netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the routed block (route-7) |
@@ -113,7 +113,7 @@ Closed:
   the repeaters of the paths that still fail are removed and the nets
   buffered again whole (`runs/threshold_flavour.rst`)
 - a clock tree whose transition stays within 60 ps on every clock pin
-  (47.6 ps at most after the tree stages of slvt-1 and slvt-2, 43.2 ps on
+  (47.6 ps at most after the tree stages of slvt-1, slvt-2 and slvt-4, 43.2 ps on
   rb-2): the `reg_clk` gates' leaf buffers hang on taps of their own, larger
   clock gates drive more than 12 registers (commit 76b2417,
   `runs/clock_transition.rst`), and every gate stands beside its registers
@@ -142,14 +142,16 @@ Open:
   kit Liberty's 4.85 mW at the workload plus the 1.5 mW that the limits
   add), still needs VSS feed points nearer than 25 to 30 um. See
   `runs/route_7.rst`
-- timing after the clock tree: the tree stage of slvt-2 misses by 212.3 ps
-  (TNS -76.6 ns) on the scan output of chain 14, whose `set_max_delay`
+- timing after the clock tree: the tree stage of slvt-4 misses by 212.3 ps
+  (TNS -38.4 ns) on the scan output of chain 14, whose `set_max_delay`
   counts the launch clock's 346 ps of latency against a fixed bound and
-  whose last flop lies about 250 um from its pin; next come the queue
-  summaries' clock gate enables (-153.1 ps, the gates clocked about 100 ps
-  ahead of their registers) and `scan_en` into the `reg_clk` registers
-  (-86.1 ps). None of these is mended yet, and no placement of the current
-  flow has been routed (`runs/threshold_flavour.rst`). Before the SLVT swap
+  whose last flop lies about 250 um from its pin; the scan outputs of
+  chains 11 to 13 miss by 90 to 126 ps, `scan_en` into the `reg_clk`
+  registers by 77.6 ps, and the credit loop between core registers by
+  87.3 ps (on slvt-2 the queue summaries' clock gate enables led at
+  -153.1 ps, their gates clocked about 100 ps ahead of their registers).
+  None of these is mended yet, and no placement of the current flow has
+  been routed (`runs/threshold_flavour.rst`). Before the SLVT swap
   the tree of refill-2 missed by 215.4 ps (tree-1), and earlier trees by
   275.5 to 283.6 ps (rb-2, summary-a, main-1)
 - clock: the trunk report fails on route-7, with 12,699 trunk shapes on M2
