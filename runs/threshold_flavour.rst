@@ -260,4 +260,6 @@ Every figure comes from the stage's own summary and clock reports with
 placement parasitics. The SLVT cells raise leakage, which no limit bounds,
 and the hold buffers grow by about 5,700 over tree-1, since the swapped
 paths are faster at the fast corner as well. None of these placements has
-been routed yet.
+been routed yet. A global route of slvt-1's tree stage with its repairs
+(6 threads) was stopped after 3 h 30 min without figures, since the
+stage's log is written only when it ends.
