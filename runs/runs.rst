@@ -535,6 +535,17 @@ reached.
      - \-
      - \-
      - \-
+   * - ci-17
+     - 0ac1d04 (clock tree record of slvt-4)
+     - CI on a fresh clone in 18 minutes, beside no flow run: all six steps
+       pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
