@@ -107,13 +107,6 @@ if {$constraint_mode eq "func"} {
   set_false_path -hold -from [get_ports reg_rst_n]
 }
 
-# scan chains
-# The scan ports have a budget in shift only. In func the chains are idle, so the same two lines bound every scan
-# port by one core period there, and match the shift paths in shift.
-set_max_delay -from [get_ports scan_in*] $core_period
-# scan outputs are bounded alike
-set_max_delay -to [get_ports scan_out*] $core_period
-
 # crossings between clk and reg_clk
 set crossing_bound [expr {min($core_period, $register_period)}]
 # Every crossing goes through a synchronizer or is held stable behind one, so each direction keeps a bound of one
