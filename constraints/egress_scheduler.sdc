@@ -84,9 +84,12 @@ if {$constraint_mode eq "func"} {
   # register port
   port_budget $register_ports $register_outside 4000
 
-  # scan chains, idle in this mode
-  port_budget [concat scan_en test_mode $core_scan] $core_outside [expr {$core_period / 2}]
-  port_budget $register_scan $register_outside [expr {$core_period / 2}]
+  # test controls, held low in this mode
+  port_budget {scan_en test_mode} $core_outside [expr {$core_period / 2}]
+
+  # scan chains, idle in this mode, given delays only so that every port has one; their bounds are below
+  port_budget $core_scan $core_outside 0
+  port_budget $register_scan $register_outside 0
 } else {
   port_budget [concat ing_* crd_* gnt_* ufc_* rdo_* rst_n scan_en test_mode $core_scan] $core_outside 4000
   port_budget [concat reg_rst_n $register_ports $register_scan] $register_outside 4000
@@ -105,6 +108,16 @@ if {$constraint_mode eq "func"} {
   set_max_delay -from [get_ports reg_rst_n] -ignore_clock_latency $register_period
   # removal is met by the register reset synchronizer
   set_false_path -hold -from [get_ports reg_rst_n]
+}
+
+# scan chains
+if {$constraint_mode eq "func"} {
+  # With scan_en low the scan ports carry nothing at the core clock's rate, since scan_out only follows the last
+  # flop of its chain. Each is bounded by one core period without clock latency, and keeps its hold check, which
+  # the shift mode needs.
+  set_max_delay -from [get_ports scan_in*] -ignore_clock_latency $core_period
+  # scan outputs are bounded alike
+  set_max_delay -to [get_ports scan_out*] -ignore_clock_latency $core_period
 }
 
 # crossings between clk and reg_clk

@@ -72,9 +72,12 @@ the block. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 4 fF.
    * - ``reg_``
      - 4 ns on ``reg_clk``
      - slow configuration bus
-   * - ``scan_``, ``test_mode``
+   * - ``scan_en``, ``test_mode``
      - 555 ps
-     - idle in ``func``, with ``scan_en`` and ``test_mode`` low
+     - held low in ``func``
+   * - ``scan_in``, ``scan_out``
+     - one core period, without clock latency
+     - idle in ``func``
 
 In ``shift`` mode every port has 4 ns. ``ing_ready`` and ``reg_ack`` fall
 asynchronously when their reset is asserted, and that path is not timed.
