@@ -579,3 +579,4 @@ Records
    trunk_layers
    refill_and_weight_paths
    threshold_flavour
+   second_round

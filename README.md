@@ -164,8 +164,13 @@ Open:
   make to a routed block yet
 - line rate with every pair backlogged (52.2% with one hot ingress, 69.0%
   under uniform random destinations): one grant-accept round per match is not
-  enough; further rounds overlapped with later matches are the intended fix
-  (`signoff/pending`)
+  enough (`signoff/pending`). A second round overlapped with the next match,
+  kept on the `line-rate` branch and not merged, reached 66.3% and 95.8% with
+  every bench run passing, and 87.3% on the hot load once the reference model
+  made two rounds too; its new paths are untimed (`runs/second_round.rst`)
+- the hot load's descriptor supply is sized from the one-round reference
+  model with 8% to spare, so that load stops being backlogged for a matcher
+  faster than the model, and its figure cannot then show the difference
 - two surviving mutants (29 of 30 and 19 of 20 caught, the check passes):
   the dispatch's drain count and an ingress queue's read pointer reset, each
   of which changes nothing at the ports (the specification's Test section
