@@ -5,10 +5,11 @@ set drc_report $reports/5_3_route_drc.rpt
 
 # The routing layers are the ones that global routing saved in the database.
 # The router numbers its iterations from zero and runs the last one named: -droute_end_iter 1 took route-5 into
-# a second iteration.
+# a second iteration. The stage's log is written only when it ends, so a marker report after every iteration
+# shows the router's progress while it runs.
 proc route {} {
-  file delete $::drc_report
-  detailed_route -output_drc $::drc_report -drc_report_iter_step 10 \
+  file delete $::drc_report {*}[glob -nocomplain $::drc_report-*.rpt]
+  detailed_route -output_drc $::drc_report -drc_report_iter_step 1 \
     -droute_end_iter [expr {$::env(ROUTE_ITERATIONS) - 1}] -verbose 1
 }
 
