@@ -546,6 +546,18 @@ reached.
      - \-
      - \-
      - \-
+   * - route-8
+     - 6d61726, slvt-4's clock tree, constraints of 525e2af, 8 threads
+     - global route stopped after 82 min in the first route's extra
+       iterations for overflow; a probe's first pattern route: 118,160
+       overflow, -0.105 setup at global-route parasitics
+     - -0.105
+     - -17.2
+     - \-
+     - 118,160 (pattern route)
+     - \-
+     - 209,835
+     - 30,289
 
 Records
 -------
@@ -580,3 +592,4 @@ Records
    refill_and_weight_paths
    threshold_flavour
    second_round
+   route_congestion
