@@ -806,8 +806,11 @@ Test
 
 Full scan with 16 chains, one of them for the ``reg_clk`` domain, and no
 chain mixing clock domains. Flops are swapped to scan flops after the
-floorplan and chains are stitched by placement. The synchronizer and local
-reset stage flops stay out of the chains.
+floorplan and chains are stitched by placement. Once the clock tree has
+grouped the flops under leaf buffers and clock gates, each chain is walked
+again one clock net at a time with the same flops, so that most shift paths
+join two flops of one clock net and need no hold buffer. The synchronizer and
+local reset stage flops stay out of the chains.
 
 The testbench's twelve runs are judged by sign-off's bench, coverage and
 mutant checks. Two mutants of the last mutant run survive, and both leave

@@ -26,9 +26,11 @@ export CLOCK_GATE CLOCK_GATE_LARGE CLOCK_GATE_FANOUT CLOCK_GATE_MOST CLOCK_GATE_
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
 
-$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb $(FLOW_DIR)/clock_trunk.py $(FLOW_DIR)/clock_tree.tcl
+$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb $(FLOW_DIR)/clock_trunk.py $(FLOW_DIR)/scan_order.py $(FLOW_DIR)/clock_tree.tcl
 	$(OPENROAD_PYTHON) $(FLOW_DIR)/clock_trunk.py $< $(FLOW_BUILD)/5_0_clock_trunk.odb \
 	  > $(FLOW_REPORTS)/5_0_clock_trunk.log 2>&1 || { tail $(FLOW_REPORTS)/5_0_clock_trunk.log; exit 1; }
+	$(OPENROAD_PYTHON) $(FLOW_DIR)/scan_order.py $(FLOW_BUILD)/5_0_clock_trunk.odb $(FLOW_BUILD)/5_0_scan_order.odb \
+	  > $(FLOW_REPORTS)/5_0_scan_order.log 2>&1 || { tail $(FLOW_REPORTS)/5_0_scan_order.log; exit 1; }
 	$(OPENROAD) -log $(FLOW_REPORTS)/5_1_cts.log $(FLOW_DIR)/clock_tree.tcl > /dev/null
 	$(call check_log,$(FLOW_REPORTS)/5_1_cts.log,$@)
 

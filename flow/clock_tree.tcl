@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-read_design $::env(FLOW_BUILD)/5_0_clock_trunk.odb
+read_design $::env(FLOW_BUILD)/5_0_scan_order.odb
 read_constraints
 
 # The platform's clock wire (51 ohm/um) is far above M6 and M7, where every level above the leaf buffers is routed.
