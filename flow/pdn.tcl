@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Rails on M1 and M2 are fed by narrow via stacks straight from the M9 straps, which leaves M1 to M7 to signals.
-# M8 runs parallel to the rails, so its core straps are laid on the rails after pdngen (power_mesh.tcl).
+# M8 runs parallel to the rails, so its core straps are laid on the rails after pdngen (power_mesh.tcl), which also
+# continues the SRAM grids' M8 straps across the gaps of each SRAM row.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
