@@ -593,3 +593,4 @@ Records
    threshold_flavour
    second_round
    route_congestion
+   sram_bridges
