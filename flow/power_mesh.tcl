@@ -35,9 +35,40 @@ proc gaps {low high intervals} {
   return $pieces
 }
 
+# Same-net shapes closer than the spacing rule are joined by a filler over their common length, flush with the
+# bridge's holes.
+proc fill {swire layer box bridges holes space} {
+  lassign $box left bottom right top
+  foreach bridge $bridges openings $holes {
+    set start [expr {max($left, [lindex $bridge 0])}]
+    set end [expr {min($right, [lindex $bridge 2])}]
+    if {$end <= $start} {
+      continue
+    }
+    if {[lindex $bridge 1] > $top && [lindex $bridge 1] - $top < $space} {
+      set filler [list $start $top $end [lindex $bridge 1]]
+    } elseif {[lindex $bridge 3] < $bottom && $bottom - [lindex $bridge 3] < $space} {
+      set filler [list $start [lindex $bridge 3] $end $bottom]
+    } else {
+      continue
+    }
+    set blocked {}
+    foreach hole $openings {
+      if {[overlaps [grow $hole $space] $filler]} {
+        lappend blocked [list [lindex $hole 0] [lindex $hole 2]]
+      }
+    }
+    foreach piece [gaps $start $end $blocked] {
+      odb::dbSBox_create $swire $layer [lindex $piece 0] [lindex $filler 1] [lindex $piece 1] [lindex $filler 3] STRIPE
+    }
+  }
+}
+
 # M8 shapes of each net's via stacks
+# A stack pad is taken as tall as a mesh strap, the stub that covers it wherever its strap gives way to a bridge.
 foreach name {VDD VSS} {
   set pads($name) {}
+  set stubs($name) [dict create]
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -46,14 +77,26 @@ foreach name {VDD VSS} {
           set via [$box getTechVia]
         }
         lassign [$box getViaXY] x y
+        set parts {}
         foreach part [$via getBoxes] {
           if {[[$part getTechLayer] getName] eq "M8"} {
-            lappend pads($name) [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
-              [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+            lappend parts [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] \
+              [expr {$y + [$part yMax]}]]
           }
         }
       } elseif {[[$box getTechLayer] getName] eq "M8" && [$box yMax] - [$box yMin] < 2 * $half} {
-        lappend pads($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set parts [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      } else {
+        continue
+      }
+      foreach part $parts {
+        lassign $part left bottom right top
+        set centre [expr {($bottom + $top) / 2}]
+        set pad [list $left [expr {min($bottom, $centre - $half)}] $right [expr {max($top, $centre + $half)}]]
+        lappend pads($name) $pad
+        if {$top - $bottom < 2 * $half} {
+          dict lappend stubs($name) $centre $pad
+        }
       }
     }
   }
@@ -102,6 +145,7 @@ foreach {name opposite} $other {
   set net [$block findNet $name]
   set swire [lindex [$net getSWires] 0]
   set pieces 0
+  set openings($name) {}
   foreach bridge $bridges($name) {
     lassign $bridge left bottom right top
     set holes {}
@@ -110,6 +154,7 @@ foreach {name opposite} $other {
         lappend holes [grow $pad $space]
       }
     }
+    lappend openings($name) $holes
     set columns [gaps $left $right [lmap hole $holes {list [lindex $hole 0] [lindex $hole 2]}]]
     set cuts {}
     foreach column $columns {
@@ -173,10 +218,30 @@ foreach {name opposite} $other {
           lappend blocked [list [expr {[lindex $bridge 0] - $clearance}] [expr {[lindex $bridge 2] + $clearance}]]
         }
       }
+      set kept {}
       foreach piece [gaps [lindex $strap 0] [lindex $strap 2] $blocked] {
         if {[lindex $piece 1] - [lindex $piece 0] > 2 * $margin} {
-          odb::dbSBox_create $swire $m8 [lindex $piece 0] [lindex $strap 1] [lindex $piece 1] [lindex $strap 3] STRIPE
+          set box [list [lindex $piece 0] [lindex $strap 1] [lindex $piece 1] [lindex $strap 3]]
+          odb::dbSBox_create $swire $m8 {*}$box STRIPE
+          fill $swire $m8 $box $bridges($name) $openings($name) $space
+          lappend kept $piece
           incr straps
+        }
+      }
+      if {![llength $blocked] || ![dict exists $stubs($name) $centre]} {
+        continue
+      }
+      foreach stub [dict get $stubs($name) $centre] {
+        set middle [expr {([lindex $stub 0] + [lindex $stub 2]) / 2}]
+        set covered 0
+        foreach piece $kept {
+          if {$middle > [lindex $piece 0] && $middle < [lindex $piece 1]} {
+            set covered 1
+          }
+        }
+        if {!$covered} {
+          odb::dbSBox_create $swire $m8 {*}$stub STRIPE
+          fill $swire $m8 $stub $bridges($name) $openings($name) $space
         }
       }
     }

@@ -6,7 +6,7 @@ column of the SRAM field well above the 2% limit (12.6 mV on each rail). This
 study finds where that drop builds up on the placed database of slvt-4 and
 changes the grid there. The grid stage now continues each SRAM's own M8
 straps across the column gaps of its row, and widens the SRAM straps and the
-M9 straps. The estimated drop falls from 11.1% to 5.3% on VSS and from 5.1%
+M9 straps. The estimated drop falls from 11.1% to 5.4% on VSS and from 5.1%
 to 3.1% on VDD, with no further track on M3 to M7. Both rails remain above the
 limit.
 
@@ -29,8 +29,8 @@ Note that ``analyze_power_grid`` adds a power given by
 ``set_pdnsim_inst_power`` to the instance's Liberty power instead of
 replacing it. Each SRAM is therefore given 6.48 mW less its Liberty power
 (4.99 mW at this activity), because setting 6.48 mW would draw 11.47 mW. The
-standard cells draw 196 mW at this activity, so every figure here is an
-estimate on a placed database with the kit's SRAM model.
+standard cells draw 196 mW at this activity. Every figure here is an
+estimate, made on a placed database with the kit's SRAM model.
 
 A changed grid is built in the same kind of session on the placed database.
 ``pdngen -ripup`` removes the grid, the grid part of ``flow/pdn.tcl`` with
@@ -40,7 +40,9 @@ matches the grid stage's own ``3_pdn.odb`` in every layer's area and every
 cut count.
 
 To find the layers that carry the drop, each layer's resistance was halved
-in turn. The drop then falls by about half that layer's share.
+in turn. The drop then falls by about half that layer's share. The figures
+after the change were taken on the grid without the stubs described below,
+which move the worst drop by less than 0.5 mV.
 
 .. list-table:: Fall of the worst drop with one layer at half resistance (mV)
    :header-rows: 1
@@ -98,8 +100,10 @@ The grid stage makes three changes, all on M8 and M9.
    bridge keeps 0.126 um clear of the other net's stack pads, whose rails
    stay joined through holes in it. The other net's mesh straps give way
    within 1.0 um of a bridge, the spacing that the tech LEF asks of M8 wider
-   than 1 um. Every SRAM row is now one M8 path to the straps under the VSS
-   pads at x = 50 um.
+   than 1 um, and a stub as tall as a mesh strap is left over each of their
+   stack pads. A mesh strap or stub that ends up closer than 0.126 um to a
+   bridge of its own net is joined to it. Every SRAM row is now one M8 path
+   to the straps under the VSS pads at x = 50 um.
 2. The SRAM grids' M8 straps are 1.7 um wide and 1.0 um apart, where they
    were 0.96 um wide and 0.24 um apart, which was below the tech LEF's
    0.5 um.
@@ -135,13 +139,13 @@ Results
      - 30.6 mV (4.85%), SRAM of ingress 5
      - 46,348 and 4,473
    * - and bridges (grid stage)
-     - 33.5 mV (5.32%), SRAM of ingress 9
-     - 19.3 mV (3.07%), SRAM of ingress 3
-     - 40,956 and 2,886
+     - 33.9 mV (5.38%), SRAM of ingress 9
+     - 19.2 mV (3.05%), SRAM of ingress 3
+     - 41,193 and 2,907
 
 The worst cell on VSS is at (28.8, 32.4) um in the gap between the SRAMs of
-ingresses 9 and 10, at 31.4 mV. Nine in ten cells west of x = 45 um stay
-above 13.7 mV on VSS.
+ingresses 9 and 10, at 31.8 mV. Nine in ten cells west of x = 45 um stay
+above 13.9 mV on VSS.
 
 The changes take no track on M3 to M7. The grid's metal on M3 to M7 is
 unchanged apart from one more M5-to-M8 stack over each SRAM (96 cuts on each
@@ -161,7 +165,7 @@ of V5 to V7 and 1.1 um2 on M6), which lies over the macro.
      - 925.9, 637.0, 456.2
    * - M8
      - 28,599.9
-     - 30,689.8
+     - 32,254.5
    * - M9
      - 37,145.6
      - 40,178.0
@@ -174,7 +178,7 @@ The grid stage passes ``check_power_grid`` on both nets::
 Limit of the grid
 -----------------
 
-After the changes M8 and M9 still carry 28 of the 33.5 mV on VSS. A bound
+After the changes M8 and M9 still carry about 28 of the 34 mV on VSS. A bound
 was estimated by laying 2 um VSS plates on M8 at a 3 um pitch over every
 channel of the west strip and leaving the VDD mesh in place, which no layout
 can hold. It reaches 27.5 mV (4.4%) on VSS. Widening M8 and M9 within the
@@ -183,14 +187,53 @@ west strip has no VSS bump within 40 um. Grid changes alone will not meet the
 limit. The VDD drop at the worst SRAM is mostly the M9 straps next to each
 feed point.
 
+Design rules
+------------
+
+The grid stage's ``3_pdn.odb`` was written as DEF, the supply shapes on M5 to
+M9 of the field (x = 0 to 70 um, the whole height) were turned into GDS with
+KLayout, and the kit deck's rules for V6 to V9, M8 and M9 were run on them.
+The same was done for the grid before the change. A check of the supply
+shapes in OpenDB finds no VDD shape overlapping a VSS shape on M8 or M9.
+
+.. list-table:: Deck markers on the grid of the field
+   :header-rows: 1
+
+   * - Rule
+     - Before
+     - After
+   * - M8.S.8 (1 um beside an edge of 1 um or more)
+     - 2,324
+     - 1,500
+   * - M8.S.7 (0.5 um beside an edge of 0.5 to 1 um)
+     - 64
+     - 0
+   * - M8.S.6 (0.12 um beside an edge of 0.12 to 0.5 um)
+     - 0
+     - 0
+   * - M9.S.7 and M9.S.8
+     - 14
+     - 14
+   * - V7.M8.AUX.2 (V7 as wide as its M8)
+     - 22,850
+     - 22,474
+   * - V8.W.1 (V8 cut size)
+     - 944
+     - 0
+
+Every marker left after the change is of a kind that was there before it.
+M8.S.8 marks the mesh straps, which lie 0.126 um apart over their whole
+length where the deck asks 1 um beside any edge longer than 1 um. This
+follows from laying a strap on every rail of both nets and stays open. The
+V7 markers belong to the via stacks of both grids.
+
 Not run
 -------
 
-The DRC deck was not run on the changed grid, and neither was the sign-off
-ir check, since no routed database with it exists. The holes in the bridges
-and the bridges' ends are new shapes for the deck. The M9 straps keep their
-0.4 um spacing, which is below the tech LEF's 1.0 um for M9 wider than 1 um,
-as before this change. ``signoff/feed_points.toml`` was not regenerated.
-Its VDD points lie 0.12 um west of the new strap centres, still on the
-straps, and ``make feed-points`` brings them to the centres. The activity is
-the default and not the workload's.
+The full DRC deck was not run, and neither was the sign-off ir check, since
+no routed database with this grid exists. The M9 straps keep their 0.4 um
+spacing, which is below the tech LEF's 1.0 um for M9 wider than 1 um, as
+before this change. ``signoff/feed_points.toml`` was not regenerated. Its
+VDD points lie 0.12 um west of the new strap centres, still on the straps,
+and ``make feed-points`` brings them to the centres. The activity is the
+default and not the workload's.
