@@ -692,10 +692,11 @@ RTL freeze, which fixes the outline.
    * - Centre of the L
      - matcher, service tags and credit trackers. Global placement keeps the
        slice of each egress (its service tags, credit tracker, grant
-       registers and the gates that feed only them) in a region of its own
-       at 55% utilization, egresses 0 to 5 in pairs west of the vertical
-       notch edge and 6 to 11 in pairs south of the horizontal one, 6 um
-       from the edge
+       registers, the summaries of its 24 queues and the gates that feed
+       only them) in a region of its own at 45% utilization, egresses 0 to
+       2 north to south in the arm west of the vertical notch edge and 3 to
+       11 in three columns of three south of the horizontal one, 6 um from
+       the edge. Egress 0, the largest slice, takes its whole tile at 52%
    * - Notch edges
      - egress ports 0 to 5 north to south on the vertical notch edge, 6 to
        11 west to east on the horizontal notch edge, each egress's ``gnt_``,
@@ -776,10 +777,12 @@ wire between via stacks. The trunk report lists every trunk net's wire by
 layer and fails on any trunk wire outside M6 and M7. Via stacks down to pins
 within a cell's footprint are listed apart and allowed.
 
-The supply mesh runs on M9, with straps of 1.6 um at a 5.4 um pitch, fed by
+The supply mesh runs on M9, with straps of 1.72 um at a 5.4 um pitch, fed by
 via stacks straight to the M1 and M2 rails, which leaves M1 to M7 to
-signals. Each SRAM has a macro grid from its M4 supply pins through M5 and M8
-straps up to M9. Static IR drop must stay within 2% of the supply on each
+signals. An M8 strap lies on every rail and joins the M9 straps of its net
+sideways. Each SRAM has a macro grid from its M4 supply pins through M5 and M8
+straps up to M9, and its M8 straps continue across the gaps of its SRAM row
+to the next M9 strap of their net. Static IR drop must stay within 2% of the supply on each
 rail, with each SRAM taken at 1.5 mW.
 
 The package feeds the mesh through bumps with a 16 um pad. Each rail has a

@@ -289,6 +289,24 @@ for clock in CLOCK_PORTS:
     if short_drivers:
         grow(f"{clock}_short", short_drivers, 0, levels - 1, start, "")
 
+    # SRAM clock lead
+    # Every SRAM input comes from a register and needs 50 ps of hold at each corner. On slvt-4's trunk 1,079 of
+    # the 1,680 SRAM input pins missed hold at the fast corner before repair. Each SRAM's leaf buffer is therefore
+    # hung CLOCK_MACRO_LEAD trunk buffers up its own branch, which clocks the SRAM earlier. Its inputs keep over
+    # 150 ps of setup slack, and its read data leaves earlier.
+    for leaf in leaves:
+        if leaf[2] != "macro":
+            continue
+        pin = leaf[0].findITerm("A")
+        net = pin.getNet()
+        for _ in range(int(settings["CLOCK_MACRO_LEAD"])):
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if not drivers:
+                break
+            net = drivers[0].getInst().findITerm("A").getNet()
+        pin.disconnect()
+        pin.connect(net)
+
     report.append(f"clock {clock}: {len(sinks)} clock pins of registers and gates, {len(macro_pins)} SRAM clock pins, "
                   f"{len(old_buffers)} synthesis buffers removed")
     report.append(f"  leaf buffers {len(main_drivers)} over registers, {len(short_drivers)} over clock gates and SRAMs, "

@@ -91,12 +91,14 @@ SRAM_STRAP_WIDTH := 1.7
 SRAM_STRAP_SPACING := 1.0
 
 # placement
-PLACE_DENSITY := 0.62
+# Repair, hold buffers and the tree add about a quarter to the cell area after global placement, mostly beside the
+# logic that they repair. Spread to 0.62, the centre of the L stood at 75 to 94% after the tree.
+PLACE_DENSITY := 0.52
 # MATCHER_REGIONS=1 puts each egress slice of the matcher, with the queue summaries of its 24 queues, in a region of
 # its own at global placement. The regions tile the L east of MATCHER_REGION_WEST (um), sized for this utilization,
 # with a channel of MATCHER_REGION_GAP (um) along the notch edges.
 MATCHER_REGIONS ?= 1
-MATCHER_REGION_UTILIZATION := 0.55
+MATCHER_REGION_UTILIZATION := 0.45
 MATCHER_REGION_GAP := 6.0
 MATCHER_REGION_WEST := 75.0
 # Timing-driven and routability-driven global placement (-timing_driven -routability_driven) each add a repair
