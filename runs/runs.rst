@@ -558,6 +558,30 @@ reached.
      - \-
      - 209,835
      - 30,289
+   * - p52
+     - 6d61726, slvt-4's power grid database, ``PLACE_DENSITY`` 0.52 and
+       slice regions at 0.45, constraints of c278aa5, 6 threads
+     - detailed placement; a probe's first pattern route on its trunk:
+       104,361 overflow (slvt-4's trunk 111,450)
+     - +0.001
+     - 0.0
+     - -0.019
+     - \-
+     - \-
+     - 196,018
+     - 28,593
+   * - vt6
+     - 6d61726, slvt-4's placement, chains walked by clock net, SRAM lead of
+       four trunk buffers, constraints of c278aa5, 4 threads
+     - clock tree with its repairs (1 h 52 min beside other runs); 5,170 hold
+       buffers; clock transition 115.5 ps at an SRAM leaf buffer
+     - -0.071
+     - -2.2
+     - +0.008
+     - \-
+     - \-
+     - 200,773
+     - 29,374
 
 Records
 -------
@@ -593,4 +617,5 @@ Records
    threshold_flavour
    second_round
    route_congestion
+   shift_hold
    sram_bridges

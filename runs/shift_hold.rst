@@ -78,7 +78,7 @@ Runs
 ----
 
 Both runs repeated the clock tree stage from slvt-4's placement with the
-constraints of 7fa1b49, vt5 at 6 threads with no SRAM lead and vt6 at 4
+constraints of c278aa5, vt5 at 6 threads with no SRAM lead and vt6 at 4
 threads with a lead of four trunk buffers, beside two placements and a
 probe.
 

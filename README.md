@@ -40,12 +40,21 @@ total negative slack (run refill-2); the grant cycle and the accept loop
 now lead. Moving the cells of failing paths to SLVT after repair, and
 buffering the nets of the paths that still fail again whole, takes
 placement to +1.1 ps with no failing endpoint (run slvt-4), within the 55
-ps that the placed design must meet. After its clock tree it misses by
-212.3 ps on a scan output path, and by 87.3 ps between core registers. An
-M8 mesh
-in the power grid brings an estimate of the drop on route-7's database to
-8.7% on VSS and 3.9% on VDD. Line rate under backlogged loads is short of
-its target.
+ps that the placed design must meet. After its clock tree it missed by
+212.3 ps on a scan output whose bound counted the launch clock's latency.
+With the scan ports bounded without clock latency in func, and each scan
+chain walked one clock net at a time once the tree exists, the tree stage
+misses by 71.3 ps on 179 endpoints and inserts 5,170 hold buffers where it
+inserted 14,241 (run vt6, `runs/shift_hold.rst`). The global route of
+slvt-4's tree did not converge: its first pattern route overflows 118,160
+times, most round the notch's inner corner where nets between the two arms
+of the L meet, in cells placed at 75 to 94% density (route-8,
+`runs/route_congestion.rst`). Placement now spreads to 0.52, which placed the
+same netlist at +1.4 ps with 55 to 75% there (p52), and a run of the whole
+flow with it and the new power grid has started (grid-1). The power grid's
+SRAM row bridges bring an estimate of the drop on slvt-4's placement to 5.4%
+on VSS and 3.1% on VDD (`runs/sram_bridges.rst`). Line rate under
+backlogged loads is short of its target.
 
 ## Targets
 
@@ -57,7 +66,7 @@ their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps on a scan output, -87.3 ps between core registers, TNS -38.4 ns (slvt-4); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | after the clock tree -71.3 ps, TNS -2.2 ns, 179 endpoints, with the scan chains walked by clock net and the scan ports bounded without latency in func (vt6); after placement at a density of 0.52, +1.4 ps, TNS 0 (p52); global-route parasitics of slvt-4's tree before repair, in a probe: -105.4 ps, TNS -17.2 ns (route-8); after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps on a scan output, -87.3 ps between core registers, TNS -38.4 ns (slvt-4); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs vt6, p52, route-8, slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
@@ -141,19 +150,30 @@ Open:
   the same database; the west column of SRAMs, each taken at 6.48 mW (the
   kit Liberty's 4.85 mW at the workload plus the 1.5 mW that the limits
   add), still needs VSS feed points nearer than 25 to 30 um. See
-  `runs/route_7.rst`
-- timing after the clock tree: the tree stage of slvt-4 misses by 212.3 ps
-  (TNS -38.4 ns) on the scan output of chain 14, whose `set_max_delay`
-  counts the launch clock's 346 ps of latency against a fixed bound and
-  whose last flop lies about 250 um from its pin; the scan outputs of
-  chains 11 to 13 miss by 90 to 126 ps, `scan_en` into the `reg_clk`
-  registers by 77.6 ps, and the credit loop between core registers by
-  87.3 ps (on slvt-2 the queue summaries' clock gate enables led at
-  -153.1 ps, their gates clocked about 100 ps ahead of their registers).
-  None of these is mended yet, and no placement of the current flow has
-  been routed (`runs/threshold_flavour.rst`). Before the SLVT swap
-  the tree of refill-2 missed by 215.4 ps (tree-1), and earlier trees by
-  275.5 to 283.6 ps (rb-2, summary-a, main-1)
+  `runs/route_7.rst`. The grid now also continues each SRAM row's M8 straps
+  across the column gaps to the next M9 strap, with M9 straps of 1.72 um,
+  which an estimate on slvt-4's placement puts at 5.4% on VSS and 3.1% on
+  VDD, from 11.1% and 5.1% (`runs/sram_bridges.rst`); the kit deck's M8
+  spacing rule for wide shapes (M8.S.8) still fails on the grid's own M8
+  straps in 1,500 places there
+- timing after the clock tree: the tree stage of vt6 (slvt-4's placement,
+  chains walked by clock net) misses by 71.3 ps, TNS -2.2 ns, on 179
+  endpoints, led by the queue summaries' clock gate enables (73 endpoints,
+  -71.3 ps) and the grant registers (59, -46.8 ps); the gates are clocked
+  ahead of their registers by their own delay. The scan output misses of
+  slvt-4's tree (-212.3 ps, a bound that counted the launch latency) and
+  `scan_en` into the `reg_clk` registers (-77.6 ps, a func-rate path that
+  only shift has) are gone with the constraint changes
+  (`runs/shift_hold.rst`)
+- global route: the first route of slvt-4's tree did not converge in 82
+  minutes (slvt-1's was stopped after 3 h 30 min), with 118,160 overflows in
+  its first pattern route, a third of them on nets that cut across the
+  notch and most of the rest round its inner corner, where the centre of the
+  L stood at 75 to 94% cell density (`runs/route_congestion.rst`). Placement
+  at 0.52 (p52) lowered that density to 55 to 75%, but with the trunk built
+  and before repair its first pattern route overflows 104,361 times against
+  111,450 for slvt-4, so the corner's wiring itself remains to be
+  relieved. No placement of the current flow has been routed
 - clock: the trunk report fails on route-7, with 12,699 trunk shapes on M2
   to M5 after detailed routing, most of them at the leaf buffers' pins, in
   the via stacks' guides but outside the cell outline. The report now ends
