@@ -49,5 +49,36 @@ after synthesis, mostly beside the logic that they repaired. The channels
 between the slice regions, which hold the accept logic and the repair
 buffers, are as dense as the regions.
 
-The placement is now made again at lower densities, and its first pattern
-route is compared with the figures above before a clock tree is built.
+Placement at lower densities
+----------------------------
+
+Run p52 placed the same netlist from slvt-4's power grid database with
+``PLACE_DENSITY`` 0.52 and the slice regions at 0.45 (egress 0 takes its
+whole tile at 0.52). Detailed placement met setup at +1.4 ps with no failing
+endpoint, and the centre of the L stood at 55 to 75% where slvt-4's
+placement stood at 70 to 84%. With the trunk built and before any repair,
+its first pattern route overflows 104,361 times against 111,450 for
+slvt-4's trunk database, at 56.3% of the routing resources used against
+53.3%, so lower density alone leaves the corner as crowded.
+
+A third of the overflow counted there lies inside the notch, in routing
+cells of no capacity, on 789 nets. The nets that cross it most are
+two-pin segments of repeater chains that repair laid along broadcast nets,
+such as ``ingress[1].queue.load_size[3]``, which runs from its register in
+the SRAM field at (43, 222) um to 11 loads in the egress slices::
+
+   net32820: wire32821/Y (151, 195) -> wire21284/A (209, 151)
+   net32823: wire32824/Y (152, 194) -> wire21239/A (207, 152)
+   net32306: wire32307/Y (152, 198) -> wire6554/A (204, 153)
+
+Repair buffers a net along a Steiner tree that does not see the notch, so a
+branch to the slices south of the notch leaves from the arm west of it and
+jumps the notch. Both L-shaped routes of such a segment are equally long,
+and the one that avoids the notch turns round its inner corner, where every
+such segment then meets. The pattern route is not the global route that
+the stage makes, and a full global route of p52's trunk database, with 50
+extra iterations at 4 threads, was started to see whether it converges.
+
+Not done: buffering those nets so that their branches to the slices south
+of the notch leave from the south, and the global route stage itself on a
+placement at the new densities.
