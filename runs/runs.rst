@@ -582,6 +582,18 @@ reached.
      - \-
      - 200,773
      - 29,374
+   * - ci-20
+     - 475969a (grid with SRAM row bridges, chains walked by clock net,
+       placement at 0.52)
+     - CI on a fresh clone in 13 minutes, beside a clock tree, a placement
+       and a global route probe: all six steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
