@@ -130,6 +130,13 @@ Closed:
   (16 chains), four-state simulation, the floorplan check (pins, macros, 16
   chains traced, 57.1% of the L's core, SLVT 5.3%), the aging derate that
   sign-off read at SS (1.092), each refusing its bad input
+- scan port constraints: in func the idle scan ports are bounded by one core
+  period without clock latency and keep their hold check, and the early
+  sign-off run passes its SDC, constrained-path and exception checks on the
+  placed design (ci-20)
+- shift hold: the clock tree stage walks each chain one clock net at a time,
+  and hold repair inserted 5,170 buffers where it had inserted 14,241
+  (vt6, `runs/shift_hold.rst`)
 
 Open:
 - sign-off fails on the routed block of route-7 (`SIGNOFF FAIL`, 20 checks
