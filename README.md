@@ -45,7 +45,8 @@ ps that the placed design must meet. After its clock tree it missed by
 With the scan ports bounded without clock latency in func, and each scan
 chain walked one clock net at a time once the tree exists, the tree stage
 misses by 71.3 ps on 179 endpoints and inserts 5,170 hold buffers where it
-inserted 14,241 (run vt6, `runs/shift_hold.rst`). The global route of
+inserted 14,241 (run vt6, which also clocked the SRAMs early,
+`runs/shift_hold.rst`). The global route of
 slvt-4's tree did not converge: its first pattern route overflows 118,160
 times, most round the notch's inner corner where nets between the two arms
 of the L meet, in cells placed at 75 to 94% density (route-8,
@@ -135,8 +136,9 @@ Closed:
   sign-off run passes its SDC, constrained-path and exception checks on the
   placed design (ci-20)
 - shift hold: the clock tree stage walks each chain one clock net at a time,
-  and hold repair inserted 5,170 buffers where it had inserted 14,241
-  (vt6, `runs/shift_hold.rst`)
+  which left 823 shift paths short of hold before repair where 4,993 were,
+  and hold repair then inserted 5,170 buffers where it had inserted 14,241
+  (vt6, which also clocked the SRAMs early, `runs/shift_hold.rst`)
 
 Open:
 - sign-off fails on the routed block of route-7 (`SIGNOFF FAIL`, 20 checks
