@@ -164,7 +164,8 @@ Open:
   which an estimate on slvt-4's placement puts at 5.4% on VSS and 3.1% on
   VDD, from 11.1% and 5.1% (`runs/sram_bridges.rst`); the kit deck's M8
   spacing rule for wide shapes (M8.S.8) still fails on the grid's own M8
-  straps in 1,500 places there
+  straps in 1,500 places there, and the M9 straps stand 0.4 um apart where
+  the technology LEF asks 1.0 um of wide M9
 - timing after the clock tree: the tree stage of vt6 (slvt-4's placement,
   chains walked by clock net) misses by 71.3 ps, TNS -2.2 ns, on 179
   endpoints, led by the queue summaries' clock gate enables (73 endpoints,
