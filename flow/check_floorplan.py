@@ -9,6 +9,8 @@ except ImportError:
     # plain Python has no OpenDB: run again inside OpenROAD's interpreter
     os.execvp("openroad", ["openroad", "-python", "-exit", __file__, *sys.argv[1:]])
 
+from netlist_walk import through_buffers
+
 SRAM_MASTER = "fakeregfile_64x64"
 VERTICAL_EDGE_LAYERS = ("M4", "M2", "M6")
 HORIZONTAL_EDGE_LAYERS = ("M5", "M3", "M7")
@@ -275,18 +277,6 @@ def clock_source(inst):
         clocks = [iterm for iterm in inputs if iterm.getMTerm().getName() == "CLK"]
         net = clocks[0].getNet() if clocks else inputs[0].getNet() if len(inputs) == 1 else None
     return None
-
-
-def through_buffers(net):
-    """The net itself and every net reached from it through single-input buffers, hold buffers (HB) included."""
-    nets = [net]
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
-            output = [term for term in inst.getITerms() if term.isOutputSignal()][0].getNet()
-            if output is not None:
-                nets += through_buffers(output)
-    return nets
 
 
 scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]

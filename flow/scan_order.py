@@ -3,17 +3,7 @@ import sys
 
 import odb
 
-
-def through_buffers(net):
-    """The net itself and every net reached from it through single-input buffers."""
-    nets = [net]
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
-            output = [term for term in inst.getITerms() if term.isOutputSignal()][0].getNet()
-            if output is not None:
-                nets += through_buffers(output)
-    return nets
+from netlist_walk import remove_dead_cells, through_buffers
 
 
 def chain_flops(chain):
@@ -50,24 +40,6 @@ def nearest_first(items, start, where):
         order.append(step)
         here = where(step)
     return order
-
-
-def remove_dead_buffers():
-    removed = 0
-    changed = True
-    while changed:
-        changed = False
-        for inst in list(block.getInsts()):
-            if not inst.getMaster().getName().startswith(("BUF", "HB")) or inst.isDoNotTouch():
-                continue
-            output = inst.findITerm("Y").getNet()
-            if output is None or (len(output.getITerms()) == 1 and not output.getBTerms()):
-                if output is not None:
-                    odb.dbNet_destroy(output)
-                odb.dbInst_destroy(inst)
-                removed += 1
-                changed = True
-    return removed
 
 
 database = odb.dbDatabase.create()
@@ -115,7 +87,7 @@ for chain in range(int(os.environ["SCAN_CHAINS"])):
     report.append(f"chain {chain}: {len(ordered)} flops on {len(groups)} clock nets, "
                   f"steps between clock nets {before} before and {after} after")
 
-report.append(f"buffers left without loads and removed: {remove_dead_buffers()}")
+report.append(f"buffers left without loads and removed: {remove_dead_cells(block, ("BUF", "HB"))}")
 with open(os.path.join(os.environ["FLOW_REPORTS"], "5_0_scan_order.rpt"), "w") as handle:
     handle.write("\n".join(report) + "\n")
 print("\n".join(report))

@@ -3,6 +3,8 @@ import sys
 
 import odb
 
+from netlist_walk import remove_dead_cells
+
 SCAN_PREFIX = "SDFH"
 CLOCK_PORTS = ("clk", "reg_clk")
 
@@ -94,28 +96,6 @@ def buffer_tree(net, fanout):
     return made
 
 
-def remove_dead_drivers():
-    """Remove the tie cells and buffers that drove the scan outputs before they were stitched."""
-    removed = 0
-    changed = True
-    while changed:
-        changed = False
-        for inst in list(block.getInsts()):
-            master = inst.getMaster().getName()
-            if not master.startswith(("TIELO", "TIEHI", "BUF")):
-                continue
-            outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
-            if all(iterm.getNet() is None or (len(iterm.getNet().getITerms()) == 1 and not iterm.getNet().getBTerms())
-                   for iterm in outputs):
-                for iterm in outputs:
-                    if iterm.getNet() is not None:
-                        odb.dbNet_destroy(iterm.getNet())
-                odb.dbInst_destroy(inst)
-                removed += 1
-                changed = True
-    return removed
-
-
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
@@ -190,7 +170,8 @@ for inst in block.getInsts():
 for net in enables.values():
     report.append(f"tree on {net.getName()}: {buffer_tree(net, fanout)} buffers")
 
-removed = remove_dead_drivers()
+# the tie cells and buffers that drove the scan outputs before they were stitched
+removed = remove_dead_cells(block, ("TIELO", "TIEHI", "BUF"))
 report.append(f"tie and buffer cells removed {removed}")
 with open(os.path.join(os.environ["FLOW_REPORTS"], "4_scan_chains.rpt"), "w") as handle:
     handle.write("\n".join(report) + "\n")
