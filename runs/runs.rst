@@ -594,6 +594,17 @@ reached.
      - \-
      - \-
      - \-
+   * - ci-21
+     - f3f4800 (shared buffer walk in the flow scripts)
+     - CI on a fresh clone beside a placement and a global route probe: all
+       six steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
