@@ -243,7 +243,7 @@ Open:
   5 min at 8 jobs, mostly the two constraint audits of the slow corner (about
   an hour each, one thread) and the routing check
 - CI takes 14 to 35 minutes beside flow runs (fresh clones, all steps
-  passing; ci-12 on b04b1fd and ci-13 on 82c34fe in 14 minutes each beside one flow run, ci-14 on 2bc8003 in 16 minutes beside a placement and ci-15 on f72be0e in 17 minutes beside a clock tree, ci-16 on 77ced5c in 14 minutes beside a clock tree and a global route, ci-17 on 0ac1d04 in 18 minutes, ci-20 on 475969a in 13 minutes beside a clock tree, a placement and a probe, ci-21 on f3f4800, ci-11
+  passing; ci-12 on b04b1fd and ci-13 on 82c34fe in 14 minutes each beside one flow run, ci-14 on 2bc8003 in 16 minutes beside a placement and ci-15 on f72be0e in 17 minutes beside a clock tree, ci-16 on 77ced5c in 14 minutes beside a clock tree and a global route, ci-17 on 0ac1d04 in 18 minutes, ci-20 on 475969a in 13 minutes beside a clock tree, a placement and a probe, ci-21 on f3f4800 in 15 minutes, ci-11
   in 26 minutes beside three runs), against the aim of 20
 
 ## Use
