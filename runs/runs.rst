@@ -570,6 +570,18 @@ reached.
      - \-
      - 196,018
      - 28,593
+   * - vt5
+     - 6d61726, slvt-4's placement, chains walked by clock net, constraints
+       of c278aa5, 6 threads
+     - clock tree with its repairs (3 h 36 min beside other runs); 5,620 hold
+       buffers; clock transition 47.6 ps
+     - -0.073
+     - -1.7
+     - +0.007
+     - \-
+     - \-
+     - 201,261
+     - 29,425
    * - vt6
      - 6d61726, slvt-4's placement, chains walked by clock net, SRAM lead of
        four trunk buffers, constraints of c278aa5, 4 threads

@@ -99,6 +99,13 @@ probe.
      - 209,835
      - 30,289
      - 47.6 ps
+   * - vt5 (chains by clock net)
+     - -72.6 ps / -1.7 ns
+     - +7.4 ps
+     - 5,620
+     - 201,261
+     - 29,425
+     - 47.6 ps
    * - vt6 (chains by clock net, SRAM lead 4)
      - -71.3 ps / -2.2 ns
      - +7.5 ps
@@ -113,3 +120,9 @@ lead of four trunk buffers hangs each SRAM leaf buffer on a trunk net far
 from it, and that wire gave 115.5 ps of clock transition, against the limit
 of 60 ps. It also spread the core clock's latency at the slow corner to
 259.5 to 397.4 ps. A lead of four is therefore not used.
+
+Vt5 took 3 h 36 min beside the other runs. The chain order alone takes the
+hold buffers from 14,241 to 5,620, with the clock transition and the core
+clock's latency (320.1 to 380.7 ps at the slow corner) as in slvt-4's tree.
+The SRAM lead of vt6 saved a further 450 buffers, which does not pay for its
+clock transition.

@@ -44,9 +44,8 @@ ps that the placed design must meet. After its clock tree it missed by
 212.3 ps on a scan output whose bound counted the launch clock's latency.
 With the scan ports bounded without clock latency in func, and each scan
 chain walked one clock net at a time once the tree exists, the tree stage
-misses by 71.3 ps on 179 endpoints and inserts 5,170 hold buffers where it
-inserted 14,241 (run vt6, which also clocked the SRAMs early,
-`runs/shift_hold.rst`). The global route of
+misses by 72.6 ps and inserts 5,620 hold buffers where it inserted 14,241,
+with the clock transition still at 47.6 ps (run vt5, `runs/shift_hold.rst`). The global route of
 slvt-4's tree did not converge: its first pattern route overflows 118,160
 times, most round the notch's inner corner where nets between the two arms
 of the L meet, in cells placed at 75 to 94% density (route-8,
@@ -67,7 +66,7 @@ their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | after the clock tree -71.3 ps, TNS -2.2 ns, 179 endpoints, with the scan chains walked by clock net and the scan ports bounded without latency in func (vt6); after placement at a density of 0.52, +1.4 ps, TNS 0 (p52); global-route parasitics of slvt-4's tree before repair, in a probe: -105.4 ps, TNS -17.2 ns (route-8); after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps on a scan output, -87.3 ps between core registers, TNS -38.4 ns (slvt-4); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs vt6, p52, route-8, slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | after the clock tree -72.6 ps, TNS -1.7 ns, with the scan chains walked by clock net and the scan ports bounded without latency in func (vt5; -71.3 ps on 179 endpoints with the SRAMs also clocked early, vt6); after placement at a density of 0.52, +1.4 ps, TNS 0 (p52); global-route parasitics of slvt-4's tree before repair, in a probe: -105.4 ps, TNS -17.2 ns (route-8); after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps on a scan output, -87.3 ps between core registers, TNS -38.4 ns (slvt-4); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs vt5, vt6, p52, route-8, slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
@@ -137,8 +136,8 @@ Closed:
   placed design (ci-20)
 - shift hold: the clock tree stage walks each chain one clock net at a time,
   which left 823 shift paths short of hold before repair where 4,993 were,
-  and hold repair then inserted 5,170 buffers where it had inserted 14,241
-  (vt6, which also clocked the SRAMs early, `runs/shift_hold.rst`)
+  and hold repair then inserted 5,620 buffers where it had inserted 14,241
+  (vt5, `runs/shift_hold.rst`)
 
 Open:
 - sign-off fails on the routed block of route-7 (`SIGNOFF FAIL`, 20 checks
