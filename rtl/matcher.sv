@@ -436,11 +436,12 @@ module matcher #(
   // accept
   // An egress declined by its target ingress is preferred until its grant is
   // taken, then the greatest lag (the least relative tag), then the ingress's
-  // rotating pointer, then the lower egress. Two grants compete only when
-  // they address the same ingress, so each pair of egresses is compared
-  // once for the whole match, and every comparison waits only on registers.
-  // The one-match refusal mask alone can lock in step with another egress's
-  // service and starve a pair, which the declined set prevents.
+  // rotating pointer, then the lower egress. Two declined egresses are
+  // ordered by the pointer alone, because an egress that is never accepted
+  // never moves its virtual time, and a lag order between them can pass it
+  // over for ever. Two grants compete only when they address the same
+  // ingress, so each pair of egresses is compared once for the whole match,
+  // and every comparison waits only on registers.
   logic offering [12];
 
   for (genvar e = 0; e < 12; e++) begin : offer
@@ -459,11 +460,13 @@ module matcher #(
         logic ahead;
         logic equal;
         logic tie_won;
+        logic by_lag;
 
         assign ahead = below(16'(grant_relative[e]), 16'(grant_relative[f]));
         assign equal = grant_relative[e] == grant_relative[f];
         assign tie_won = grant_passed[e] <= grant_passed[f];
-        assign wins[e][f] = grant_declined[e] != grant_declined[f] ? grant_declined[e] : ahead || (equal && tie_won);
+        assign by_lag = ahead || (equal && tie_won);
+        assign wins[e][f] = grant_declined[e] != grant_declined[f] ? grant_declined[e] : (grant_declined[e] ? tie_won : by_lag);
       end else begin : upper
         assign wins[e][f] = 1'b0;
       end
