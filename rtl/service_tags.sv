@@ -44,12 +44,15 @@ module service_tags #(
   logic [RELATIVE_WIDTH-1:0]  relative [12];
   logic [REMAINDER_WIDTH-1:0] remainder [12];
   logic                       was_enabled;
+  logic [11:0]                was_active;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       was_enabled <= 1'b0;
+      was_active <= 12'd0;
     end else begin
       was_enabled <= enabled;
+      was_active <= active;
     end
   end
 
@@ -216,7 +219,9 @@ module service_tags #(
 
     assign pending_here = pending_valid && pending_target[i];
     assign start = reset || restart[i];
-    assign idle = !active[i];
+    // A pair that turns active in an accept cycle was not part of the match
+    // that moves the virtual time, so it counts as idle for that cycle too.
+    assign idle = !active[i] || !was_active[i];
 
     // a tag that falls an eighth behind stays there
     assign difference = {1'b0, relative[i]} - {1'b0, advance};
