@@ -153,7 +153,16 @@ module register_port (
   logic gathered;
 
   assign capture = request_synchronized != seen && !captured && !gathered;
-  assign perform = decoded && !handshake_reset && !reset && !busy;
+  assign perform = decoded && !reset_seen && !busy;
+
+  // The core reset is asserted asynchronously, so it reaches perform only
+  // through this register. Every destination of an access then sees the
+  // same perform in a cycle in which the reset arrives.
+  logic reset_seen;
+
+  always_ff @(posedge clock) begin
+    reset_seen <= reset;
+  end
 
   always_ff @(posedge clock) begin
     if (handshake_reset) begin
