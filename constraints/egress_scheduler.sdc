@@ -16,8 +16,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition -clock_path $longlife(max_transition_clock) [all_clocks]
 
 # test controls
-# scan_en selects the scan input of every scan flop: low in func, high in shift
-set_case_analysis $test_value [get_ports scan_en]
+# scan_en is held low in func, the mission mode. In shift it is left free, so that its paths into every scan flop are
+# timed at the shift rate, with the input budget below.
+if {$constraint_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # test_mode opens every clock gate and bypasses the reset synchronizers in shift
 set_case_analysis $test_value [get_ports test_mode]
 

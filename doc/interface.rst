@@ -259,7 +259,8 @@ An ingress port that receives grants from several egresses in one match
 accepts the one whose pair is furthest behind its egress's virtual time. An
 egress whose grant was declined does not grant that ingress port in the next
 match, and the ingress port prefers that egress's next grant over any egress
-it has not declined, so no egress is refused for ever. The two queues of one
+it has not declined. Among egresses that it has declined it takes turns, so no
+egress is refused for ever. The two queues of one
 pair take turns when both are eligible.
 
 Across several egresses the shares approach the weighted max-min fair shares

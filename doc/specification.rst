@@ -55,6 +55,10 @@ Clocks, resets and modes
      - 1
      - scan shift at 100 MHz on both clocks
 
+The ``func`` constraints hold ``scan_en`` low. The ``shift`` constraints hold
+``test_mode`` high and leave ``scan_en`` free, so its paths into every scan
+flop are timed at 10 ns with the 4 ns budget of every port in that mode.
+
 Uncertainty is 33 ps for setup and 8 ps for hold on every clock in both modes.
 On-chip variation is 5% early and late on cells and nets. At the slow corner a
 4% aging derate is applied on top of OCV to late cell delays, so the late cell
@@ -320,7 +324,11 @@ the steps below, one edge each.
      - ``read_data`` and the acknowledge toggle ``seen``
 
 Edge 3 is the cycle at which the core performs the access, and it waits while
-the core is in reset or a flush is in progress. A ``WEIGHT`` write loads a
+the core is in reset or a flush is in progress. Both resets are asserted
+asynchronously, so they reach the access strobe only through registers (the
+core reset through a register of its own, the register reset through the
+decoded address register). In the cycle where either reset arrives every
+destination of the access therefore takes it, or none does. A ``WEIGHT`` write loads a
 strobe register of its egress at edge 3, the weight at edge 4 and the pair's
 tag restart at edge 5. The weights sit in the matcher's slices across the
 die, so each strobe drives only the 48 weight bits of its own slice, and the
@@ -400,10 +408,14 @@ Accept cycle
    greatest lag, with ties going to the first egress at or after a rotating
    pointer, which moves to the egress after the accepted one whenever the
    ingress accepts. An egress that the ingress declined before, and has not accepted
-   since, comes ahead of the others, whatever its lag. Without that
-   preference an egress whose only candidate is a contended ingress never
-   moves its virtual time, keeps a lag of zero and can be declined for ever
-   (the testbench found this with flows 6 to 2, 6 to 3 and 7 to 2). At the end of the cycle the accepted pair's tag advances by its
+   since, comes ahead of the others, whatever its lag, and two such egresses
+   are ordered by the pointer alone. An egress whose grants are never
+   accepted never moves its virtual time, so its lag does not grow. Without
+   the preference it can be declined for ever by egresses with a greater lag
+   (flows 6 to 2, 6 to 3 and 7 to 2), and with a lag order between declined
+   egresses it can lose every match to declined rivals under full uniform
+   load. With the pointer the declined egresses of an ingress take turns.
+   At the end of the cycle the accepted pair's tag advances by its
    increment, the virtual time moves up to the served tag if that is ahead of
    it, the credits are charged, the head summary takes the next summary, and
    the pop is registered. An egress whose grant was declined masks that
@@ -488,9 +500,11 @@ differences. Three rules keep every tag of an egress within
 ``[V - 2^(T-3), V + m]``, where ``m`` is the largest increment:
 
 - A pair that is idle (no valid head in either queue) or credit-stalled (no
-  valid head with enough credits of its class) is raised to ``V`` whenever
-  ``V`` passes it. A queue released from a credit stall therefore starts at
-  the virtual time.
+  valid head with enough credits of its class), in the current cycle or the
+  one before, is raised to ``V`` whenever ``V`` passes it. A pair that turns
+  active in an accept cycle took no part in the match that moves ``V`` at
+  its end, so it is raised too. A queue released from a credit stall
+  therefore starts at the virtual time.
 - Any other pair is raised to ``V - 2^(T-3)`` whenever it falls further
   behind than that.
 - A weight write of the pair, and the enable of its egress, set the tag to

@@ -29,8 +29,8 @@ proc read_constraints {} {
   read_sdc $::env(FUNC_SDC)
   unset_case_analysis [get_ports scan_en]
   # Freed, scan_en would be a func-mode input at the core clock's rate into every flop of both clocks, which it
-  # never is: func holds it low and shift times it at 10 ns. Its setup paths are left to sign-off's shift mode, and
-  # its hold paths stay in the flow. On slvt-4 it had cost the tree stage 77.6 ps into the reg_clk registers.
+  # never is: func holds it low, and the shift mode's SDC times it at 10 ns at sign-off. Its setup paths are left
+  # to that mode, and its hold paths stay in the flow.
   set_false_path -setup -from [get_ports scan_en]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(FLOW_DONT_USE)
