@@ -12,7 +12,7 @@ Bring-up sequence
 1. Hold ``rst_n`` and ``reg_rst_n`` low with both clocks running for at least
    four cycles of the slower clock, then release them. ``rst_n`` is released
    together with the ingress link layers and the crossbar.
-2. For each egress, write its nine ``CREDIT`` registers (three classes) with
+2. For each egress, write its three ``CREDIT`` registers (one per class) with
    the initial credits from flow-control initialization of that link. A zero
    field advertises infinite credits.
 3. Write the ``WEIGHT`` registers of the port arbitration table and the

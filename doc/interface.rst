@@ -90,7 +90,8 @@ Ingress ports
    * - ``ing_ready[i]``
      - out
      - The block takes the descriptor at the rising edge where ``ing_valid[i]``
-       and ``ing_ready[i]`` are both high.
+       and ``ing_ready[i]`` are both high. An offer that has not been taken
+       may be changed or withdrawn.
    * - ``ing_free[24*i+q]``
      - out
      - One-cycle pulse returning one slot of queue ``q`` of ingress port ``i``.
@@ -129,26 +130,27 @@ left the queue or was never queued:
        dropped when its egress was disabled
      - no later than its credit return on ``crd_``
 
-A core reset returns every slot without pulses, since it is taken together
-with the reset of the link layers, and ``ing_free`` is low while ``rst_n`` is
-low. A queue returns at most one slot per cycle, and a second slot freed in the
-same cycle follows in a later cycle. The link layer may use a slot again in
-the cycle after its pulse. A backlogged queue is granted every two cycles, and
-so holds single-flow line rate for 128-byte TLPs, when the link layer offers
-the queue's next descriptor so that it is taken no later than the third edge
-after the edge that raised the pulse. That allows one register stage for the
-pulse in the link layer and one cycle to decide. The port needs no full signal with a reserve, so the
-link layer can take as long as it likes to act on a pulse, and a queue that
-is full never stops the port for the others.
+A core reset returns every slot without pulses, since it is taken together with
+the reset of the link layers, and ``ing_free`` is low from the first ``clk``
+edge after ``rst_n`` falls. A queue returns at most one slot per cycle, and a
+second slot freed in the same cycle follows in a later cycle. The link layer
+may use a slot again in the cycle after its pulse. A backlogged queue is
+granted every two cycles, and so holds single-flow line rate for 128-byte TLPs,
+when the link layer offers the queue's next descriptor so that it is taken no
+later than the third edge after the edge that raised the pulse. That allows one
+register stage for the pulse in the link layer and one cycle to decide. The
+port needs no full signal with a reserve, so the link layer can take as long as
+it likes to act on a pulse, and a queue that is full never stops the port for
+the others.
 
 ``ing_ready[i]`` is high in every cycle outside reset except while the input
 register of port ``i`` holds a descriptor that cannot leave it at the next
 edge. That happens only when the descriptor is to be dropped with a credit
-return and an earlier drop return of the same port is still waiting, or when
-the sender broke the slot rule above. A port that keeps the slot rule can
-therefore pass one descriptor every cycle. A descriptor offered without a
-slot is not lost. It waits in the input register, with ``ing_ready`` low,
-until its queue has room, and so stops the port.
+return and an earlier drop return of the same port is still waiting, for at
+most two cycles in a row, or when the sender broke the slot rule above. A port
+that keeps the slot rule can therefore pass one descriptor every cycle. A
+descriptor offered without a slot is not lost. It waits in the input register,
+with ``ing_ready`` low, until its queue has room, and so stops the port.
 
 A descriptor is dropped, not queued, in these cases. The drop count of its
 ingress port rises by one in each case.
@@ -223,9 +225,10 @@ Credit counters are 12 bits for headers and 16 bits for data. A counter whose
 initial value was written as zero is infinite. It is never charged and
 ignores updates. An update that would take a counter past its maximum leaves
 it at the maximum and raises the update error count of the egress. An update
-in cycle ``k`` (``ufc_valid`` high) can be used by a grant from cycle ``k+3``.
-A charge and an update in the same cycle are both applied. An update of class
-3, and any update of a disabled egress, is ignored.
+in cycle ``k`` (``ufc_valid`` high) can pay for a TLP whose ``gnt_valid``
+pulse comes in cycle ``k+7`` or later. A charge and an update of one counter
+in the same cycle are both applied, and the maximum applies to the result. An
+update of class 3, and any update of a disabled egress, is ignored.
 
 ``rdo_valid[e]`` refers to the oldest granted TLP of egress ``e`` not yet read
 out whose ``gnt_valid`` pulse came in an earlier cycle. A pulse with no such TLP
@@ -321,7 +324,8 @@ disable followed by an enable always finds the queues of that egress empty.
 If ``reg_rst_n`` falls during an access, the access is performed once or not
 at all, and a later read of the target register shows the written value if
 and only if it was performed. It is performed exactly when the core had
-already taken the request when the reset reached it.
+already taken the request when the reset reached it. A request that no
+``reg_clk`` edge had sampled when ``reg_rst_n`` fell is not performed.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +339,7 @@ already taken the request when the reset reached it.
      - ``[3:0]``
      - 0
    * - ``0x100 + 4*e + c``
-     - ``CREDIT``: credits of class ``c`` at egress ``e``
+     - ``CREDIT``: credits of class ``c`` (0 to 2) at egress ``e``
      - see below
      - 0
    * - ``0x140``
@@ -364,9 +368,10 @@ the header counter to ``[11:0]`` and the data counter to ``[27:12]``, and a
 zero field makes that counter infinite. A write while the egress is enabled
 is ignored. A read returns the header counter in ``[11:0]``, the data counter
 in ``[27:12]``, and the infinite flags of header and data in bits 28 and 29.
-The error counts stop at 65535, and any write clears them. Bits not listed
-read as zero, and addresses not listed read as zero and ignore writes. An
-event and a read of its count in the same cycle give either value.
+``DROP_COUNT`` and the error counts stop at 65535, and a write of any value
+to a count clears it. Bits not listed read as zero, and addresses not listed
+read as zero and ignore writes. An event and a read of its count in the same
+cycle give either value.
 
 A weight write takes effect for the next TLP that the pair is charged for.
 Enabling an egress brings its link up. Disabling an egress brings its link
@@ -406,7 +411,7 @@ Requests that meet
      - Taken as for an enabled egress.
    * - Enable while TLPs of the egress are outstanding
      - Takes effect at once. The outstanding TLPs count against the read-out
-       limit until they are read out.
+       limit until their credit returns are sent.
    * - Descriptor for an egress disabled while it waits in the input register
      - Dropped with a credit return.
    * - Read of an error count in the cycle of an event
