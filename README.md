@@ -4,9 +4,9 @@
 ASAP7. It matches twelve x8 ingress ports to twelve egress ports every two
 cycles at 900 MHz, with 24 virtual queues per ingress port in twelve
 `fakeregfile_64x64` SRAMs, weighted fair arbitration, PCIe ordering and a
-one-cycle credit loop. It is signed off at SS, 0.63 V, 100 C with a 4% aging
-derate on top of 5% OCV. The specification is `doc/specification.rst` and the
-port and register behaviour `doc/interface.rst`.
+one-cycle credit loop. Its sign-off corner is SS, 0.63 V, 100 C, with a 4%
+aging derate on top of 5% OCV. The specification is `doc/specification.rst`
+and the port and register behaviour `doc/interface.rst`.
 
 ![Run route-7, the routed block: the L outline with the crossbar notch at the northeast, the SRAM field of twelve SRAMs in the west, ingress pins on the west edge, egress pins on the notch edges, register and scan pins on the south edge](runs/layout.png)
 
