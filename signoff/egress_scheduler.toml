@@ -42,6 +42,11 @@ reason = "the widest written field is CREDIT's [27:12]; bits 28 and 29 are read-
 
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "in shift test_mode bypasses every reset synchronizer and local stage, so both resets drive the synchronous clears of their flops directly; the tester holds them steady from before the first shift edge to after the last"
+[[crossing]]
 scheme = "synchroniser"
 from = ["registers.request_synchronizer.data_in", "registers.seen"]
 reason = "the register access request toggle into clk and its acknowledge toggle back into reg_clk, each through its own synchronizer"
@@ -54,8 +59,14 @@ reason = "register port reset, asserted asynchronously and released through the 
 
 [[crossing]]
 scheme = "reset"
-from = ["register_port_reset.stages", "rst_n"]
-reason = "core reset, and the register port's reset into the core side of the handshake, each released through a clk reset synchronizer; the local stages load the synchronizer's output"
+from = ["register_port_reset.stages"]
+to = ["register_reset_core.stages"]
+reason = "the register port's reset into the core side of the handshake: it clears the clk stages at once and is released through them; their output reaches the access strobe only through the decoded register, so every destination of an access sees a reset in the same cycle"
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.stages", "register_file_reset.stages", "match_reset.stages", "egress[*].dispatch_reset.stages", "egress[*].match_reset.stages", "ingress[*].queue_reset.stages", "ingress[*].return_reset.stages", "ingress[*].match_reset.stages", "ingress[*].ready_reset.stages"]
+reason = "core reset: it clears the clk synchronizer and every local stage at once, and is released through the synchronizer, whose output the local stages load; a stage's output reaches other flops only as their synchronous clear, or through a clk register (the register access strobe)"
 
 [[crossing]]
 scheme = "qualified"
