@@ -152,9 +152,6 @@ module register_port (
   logic decoded;
   logic gathered;
 
-  assign capture = request_synchronized != seen && !captured && !gathered;
-  assign perform = decoded && !reset_seen && !busy;
-
   // The core reset is asserted asynchronously, so it reaches perform only
   // through this register. Every destination of an access then sees the
   // same perform in a cycle in which the reset arrives.
@@ -163,6 +160,9 @@ module register_port (
   always_ff @(posedge clock) begin
     reset_seen <= reset;
   end
+
+  assign capture = request_synchronized != seen && !captured && !gathered;
+  assign perform = decoded && !reset_seen && !busy;
 
   always_ff @(posedge clock) begin
     if (handshake_reset) begin
