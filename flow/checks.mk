@@ -12,10 +12,12 @@ SRAM_MODEL := models/fakeregfile_64x64.sv
 SCAN_SHIFT = python3 tests/scan_shift/scan_shift.py --top $(DESIGN_TOP) --liberty $(SLOW_LIBERTY) \
   --chains $(SCAN_CHAINS) --register-chain $(REGISTER_CHAIN) --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 FOUR_STATE = python3 tests/four_state/four_state.py --timeout $(CHECK_TIMEOUT)
+RESET_PATHS = python3 tests/reset_paths/reset_paths.py --parameter TAG_WIDTH=$(TAG_WIDTH) --jobs $(CHECK_THREADS) \
+  --timeout $(CHECK_TIMEOUT)
 CHECK_DERATE = python3 flow/check_derate.py --config $(CONFIG) --corner $(SLOW_CORNER)
 CHECK_FLOORPLAN = $(OPENROAD_PYTHON) flow/check_floorplan.py $(CHECK_FLOORPLAN_FLAGS)
 
-.PHONY: own-checks own-check-scan own-check-four-state own-check-floorplan own-check-derate
+.PHONY: own-checks own-check-scan own-check-four-state own-check-reset-paths own-check-floorplan own-check-derate
 .PHONY: scan-enable-cut scan-input-cut four-state-reset-removed slvt-over-share derate-without-aging
 
 $(CHECKS_BUILD):
@@ -24,13 +26,17 @@ $(CHECKS_BUILD):
 # on the final database and netlist, after a sign-off run
 # The checks take their inputs as they stand and fail on a missing one, because a prerequisite on a flow file
 # would start the flow from here whenever the RTL is newer.
-own-checks: own-check-scan own-check-four-state own-check-floorplan own-check-derate trunk-report
+own-checks: own-check-scan own-check-four-state own-check-reset-paths own-check-floorplan own-check-derate trunk-report
 
 own-check-scan: | $(CHECKS_BUILD)
 	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --work $(CHECKS_BUILD)/scan_shift
 
 own-check-four-state: | $(CHECKS_BUILD)
 	$(FOUR_STATE) --work $(CHECKS_BUILD)/four_state $(RTL_FILES) $(SRAM_MODEL)
+
+# reset nets into flop inputs that they do not clear
+own-check-reset-paths: | $(CHECKS_BUILD)
+	$(RESET_PATHS) --work $(CHECKS_BUILD)/reset_paths $(RTL_FILES) $(SRAM_MODEL)
 
 # SLVT share and utilization of the L's core, with the rest of the floorplan
 own-check-floorplan:
