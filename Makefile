@@ -35,8 +35,8 @@ check-floorplan: $(FLOW_BUILD)/4_place.odb
 	python3 flow/check_floorplan.py $<
 
 # own checks seen to fail on a bad input
-own-check-faults: longlife-loosened scan-enable-cut scan-input-cut four-state-reset-removed slvt-over-share derate-without-aging \
-  trunk-report-on-m5
+own-check-faults: longlife-loosened scan-enable-cut scan-input-cut four-state-reset-removed reset-strobe-unregistered \
+  slvt-over-share derate-without-aging trunk-report-on-m5
 
 # every stage from a clean checkout, the whole sign-off run and the own checks
 # The own checks run even when sign-off fails, and either failing fails the target.

@@ -18,7 +18,8 @@ CHECK_DERATE = python3 flow/check_derate.py --config $(CONFIG) --corner $(SLOW_C
 CHECK_FLOORPLAN = $(OPENROAD_PYTHON) flow/check_floorplan.py $(CHECK_FLOORPLAN_FLAGS)
 
 .PHONY: own-checks own-check-scan own-check-four-state own-check-reset-paths own-check-floorplan own-check-derate
-.PHONY: scan-enable-cut scan-input-cut four-state-reset-removed slvt-over-share derate-without-aging
+.PHONY: scan-enable-cut scan-input-cut four-state-reset-removed reset-strobe-unregistered slvt-over-share
+.PHONY: derate-without-aging
 
 $(CHECKS_BUILD):
 	mkdir -p $@
@@ -64,6 +65,16 @@ four-state-reset-removed: | $(CHECKS_BUILD)
 	  $(addprefix $(CHECKS_BUILD)/reset_removed/rtl/,$(notdir $(RTL_FILES) $(SRAM_MODEL))) \
 	  > $(CHECKS_BUILD)/reset_removed.log
 	grep -E '^FAIL \w+ unknown at' $(CHECKS_BUILD)/reset_removed.log
+
+reset-strobe-unregistered: | $(CHECKS_BUILD)
+	python3 tests/cases/reset_strobe_unregistered.py $(CHECKS_BUILD)/strobe_unregistered/rtl $(RTL_FILES) $(SRAM_MODEL)
+	! $(RESET_PATHS) --work $(CHECKS_BUILD)/strobe_unregistered \
+	  $(addprefix $(CHECKS_BUILD)/strobe_unregistered/rtl/,$(notdir $(RTL_FILES) $(SRAM_MODEL))) \
+	  > $(CHECKS_BUILD)/strobe_unregistered.log
+	grep -E '^FAIL registers\.egress_enable_ingress\[[0-9]+\] register_reset_core\.reset_out_n: reaches the data input' \
+	  $(CHECKS_BUILD)/strobe_unregistered.log
+	grep -E '^FAIL registers\.(captured|decoded|gathered) register_file_reset\.reset_out_n: reaches the data input' \
+	  $(CHECKS_BUILD)/strobe_unregistered.log
 
 slvt-over-share: | $(CHECKS_BUILD)
 	$(OPENROAD_PYTHON) tests/cases/slvt_over_share.py $(CHECK_ODB) $(CHECKS_BUILD)/slvt_over_share.odb
