@@ -344,6 +344,13 @@ module egress_scheduler_tb;
     $finish;
   endfunction
 
+  // A missed grant count or gap fails the run at its end, so that the checks after it still run.
+  function automatic void miss(input string message);
+    string text = $sformatf("%s at cycle %0d", message, step);
+    $display("miss: %s", text);
+    if (deferred == "") deferred = text;
+  endfunction
+
   // containers
   // The link layer keeps one lane per queue and one for descriptors that belong to no queue, and
   // offers the oldest head among the lanes that may go, as a link layer with per-queue buffers does.
@@ -1506,7 +1513,7 @@ module egress_scheduler_tb;
           int column = a[15:8];
           int seen = grants_window[egress][column];
           if ((c == 0 && seen != b) || (c == 1 && seen < b) || (c == 2 && seen > b))
-            fail($sformatf("egress %0d granted %0d TLPs%s, expected %s%0d", egress, seen,
+            miss($sformatf("egress %0d granted %0d TLPs%s, expected %s%0d", egress, seen,
                            column == 0 ? "" : $sformatf(" of ingress %0d", column - 1),
                            c == 0 ? "" : (c == 1 ? "at least " : "at most "), b));
         end
@@ -1662,10 +1669,12 @@ module egress_scheduler_tb;
           int previous = -1;
           for (int k = 0; k < grant_log_size[egress]; k++) begin
             if (column != 0 && grant_log_ingress[egress][k] != column - 1) continue;
-            if (index > int'(b) && grant_log_step[egress][k] - previous > int'(c))
-              fail($sformatf("egress %0d: grant %0d%s came %0d cycles after the one before, expected at most %0d",
+            if (index > int'(b) && grant_log_step[egress][k] - previous > int'(c)) begin
+              miss($sformatf("egress %0d: grant %0d%s came %0d cycles after the one before, expected at most %0d",
                              egress, index, column == 0 ? "" : $sformatf(" of ingress %0d", column - 1),
                              grant_log_step[egress][k] - previous, c));
+              break;
+            end
             previous = grant_log_step[egress][k];
             index++;
           end
