@@ -265,7 +265,7 @@ pair take turns when both are eligible.
 Across several egresses the shares approach the weighted max-min fair shares
 of the reference. With ingress port 6 backlogged to egresses 2 and 3, ingress
 port 7 to egress 2, equal weights and 128-byte TLPs, each of the three flows
-receives at least 70% of its max-min share of one grant every two matches.
+receives at least 80% of its max-min share of one grant every two matches.
 
 One grant-accept round is made per match, so a match is not always maximal.
 With every queue backlogged, 128-byte TLPs and destinations drawn uniformly at

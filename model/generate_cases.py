@@ -39,7 +39,7 @@ HOT_MATCHED_FLOOR = 45
 AT_LEAST = 1
 SHARE_TOLERANCE = 0.06
 SHARE_SLACK = 3
-MAX_MIN_FLOOR = 0.7
+MAX_MIN_FLOOR = 0.8
 UNIFORM_MATCHED_FLOOR = 65
 AT_MOST = 2
 EXACT = 0
@@ -381,9 +381,7 @@ def refill_from_write_buffer(program):
         program.op("wait", 30)
         program.op("expect_grants", column, 4, EXACT)
         program.op("expect_grants", other | ((ingress + 1) << 8), 1, EXACT)
-        # The other egress competes for the same ingress until it is served, and the accept rules may then cost
-        # the queue two matches, so back-to-back pops are required only from the last refill on.
-        program.op("expect_gap", column, 3, 2)
+        program.op("expect_gap", column, 1, 2)
     program.op("wait_idle", 400)
 
 
