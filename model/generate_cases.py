@@ -23,7 +23,7 @@ OPS = {name: code for code, name in enumerate([
     "figure", "return_total", "attribute", "expect_rate", "timeout", "reset_offer",
     "expect_ready", "wait_grant", "reg_align", "expect_gap", "wait_reg", "update_probe", "probe_window",
     "parity", "slot_delay", "gap_begin", "gap_pair", "gap_end", "access_parity", "reg_reset_idle", "expect_order",
-    "read_later", "write_later", "reg_settle",
+    "read_later", "write_later", "reg_settle", "flood", "accept_wait",
 ])}
 
 FIGURE_LINE_RATE = 0
@@ -44,6 +44,12 @@ UNIFORM_MATCHED_FLOOR = 65
 AT_MOST = 2
 EXACT = 0
 REGISTER_ACCESS_CYCLES = 63
+FULL_LOAD_SEED = 143
+FULL_LOAD_CYCLES = 1000
+# the link layer takes a returned slot back one cycle later than in the other runs
+FULL_LOAD_SLOT_DELAY = 2
+# matches in which a backlogged egress below its limit must have a grant accepted
+ACCEPT_WAIT_BOUND = 64
 
 
 def weight_address(egress, ingress):
@@ -1857,6 +1863,7 @@ def matching():
         program.push(0, 0, POSTED, 8)
         program.push(0, 1, POSTED, 8)
         program.push(1, 1, POSTED, 16)
+    full_load_registers(program, range(2, PORTS), queued=True)
     program.op("wait", 40)
     for ingress, egress in ((0, 0), (0, 1), (1, 1)):
         program.op("starve", egress | (ingress << 8), 1)
@@ -1864,8 +1871,46 @@ def matching():
     program.op("starve", 0, 0)
     program.op("figure", FIGURE_GRANT_GAP, 64, AT_MOST)
     program.op("wait_idle", 4000)
+    full_uniform_load(program)
     program.finish()
     return program
+
+
+def full_load_registers(program, egresses, queued=False):
+    # Weight 1 on every pair, limit 8 and infinite posted and non-posted credits. Queued writes go behind
+    # traffic that leaves these egresses idle.
+    write = program.write_later if queued else program.write
+    mask = sum(1 << egress for egress in egresses)
+    for egress in egresses:
+        for ingress in range(PORTS):
+            if program.block.weights[egress][ingress]:
+                write(weight_address(egress, ingress), 0)
+        if program.block.limits[egress] != 7:
+            write(LIMIT_BASE + egress, 7)
+    enabled = program.enabled_mask()
+    write(ENABLE_ADDRESS, enabled & ~mask)
+    for egress in egresses:
+        for klass in (POSTED, NON_POSTED):
+            write(credit_address(egress, klass), 0)
+    write(ENABLE_ADDRESS, enabled | mask)
+
+
+def full_uniform_load(program):
+    program.label("every queue kept full, descriptors to uniformly drawn free queues, infinite credits")
+    credits = program.block.credits
+    finite = [egress for egress in range(PORTS)
+              if not all(credits[egress][klass].header.infinite and credits[egress][klass].data.infinite
+                         for klass in (POSTED, NON_POSTED))]
+    full_load_registers(program, finite)
+    program.op("readout", ALL, 1, 1)
+    program.op("slot_delay", FULL_LOAD_SLOT_DELAY)
+    program.op("flood", ALL, FULL_LOAD_SEED)
+    program.op("wait", 40)
+    program.op("accept_wait", ACCEPT_WAIT_BOUND)
+    program.op("wait", FULL_LOAD_CYCLES)
+    program.op("accept_wait", 0)
+    program.op("flood", 0)
+    program.op("wait_idle", 2000)
 
 
 RUNS = [workload, latency, fairness, credit_stall, credits, ordering, registers, resets, link_down, errors,

@@ -79,6 +79,8 @@ module egress_scheduler_tb;
   localparam int OP_READ_LATER = 49;
   localparam int OP_WRITE_LATER = 50;
   localparam int OP_REG_SETTLE = 51;
+  localparam int OP_FLOOD = 52;
+  localparam int OP_ACCEPT_WAIT = 53;
 
   // figures
   localparam int FIGURE_LINE_RATE = 0;
@@ -337,6 +339,21 @@ module egress_scheduler_tb;
   int ingress_grant_step [PORTS][2];
   int ingress_grant_egress [PORTS][2];
 
+  // descriptors drawn by the bench, to a free queue of each flooding ingress
+  logic [PORTS-1:0] flood_mask = '0;
+  logic [31:0] flood_state = 32'h1;
+  int unsigned flood_handle = 0;
+  longint flood_count [PORTS][3];
+  longint flood_data [PORTS][3];
+
+  // matches that a backlogged egress waits for an accepted grant
+  bit wait_active = 1'b0;
+  int wait_bound = 0;
+  int wait_start [PORTS];
+  int wait_longest = 0;
+  int wait_egress = 0;
+  int wait_step = 0;
+
   function automatic void fail(input string message);
     if (finished) return;
     $display("BENCH FAIL: %s (test %s, cycle %0d, time %0t)", message, test_name, step, $realtime);
@@ -469,6 +486,8 @@ module egress_scheduler_tb;
         data_infinite[i][c] = 1'b0;
         return_count[i][c] = 0;
         return_data[i][c] = 0;
+        flood_count[i][c] = 0;
+        flood_data[i][c] = 0;
       end
     end
     for (int q = 0; q < queue_total; q++) begin
@@ -820,6 +839,84 @@ module egress_scheduler_tb;
     ingress_grant_egress[ingress][0] = egress;
   endfunction
 
+  // accept waits
+  // An egress waits while it is enabled, below its read-out limit and holds a queue head with credits.
+  function automatic bit egress_waiting(input int egress);
+    if (!enable_shadow[egress] || transition[egress]) return 1'b0;
+    if (readout_size[egress] >= int'(limit_shadow[egress]) + 1) return 1'b0;
+    for (int i = 0; i < port_count; i++) begin
+      for (int half = 0; half < half_count; half++) begin
+        int index = i*QUEUES + egress + half*PORTS;
+        logic [1:0] klass;
+        int size;
+        if (queue_size[index] == 0) continue;
+        klass = queue_items[index][0].value[5:4];
+        size = int'(queue_items[index][0].value[14:6]);
+        if ((header_infinite[egress][klass] || header_credit[egress][klass] >= 1) &&
+            (data_infinite[egress][klass] || data_credit[egress][klass] >= size)) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void accept_waits();
+    for (int e = 0; e < port_count; e++) begin
+      int waited;
+      if (gnt_valid[e] === 1'b1 || !egress_waiting(e)) begin
+        wait_start[e] = step;
+        continue;
+      end
+      waited = (step - wait_start[e]) / 2;
+      if (waited > wait_longest) begin
+        wait_longest = waited;
+        wait_egress = e;
+        wait_step = wait_start[e];
+      end
+      if (waited > wait_bound)
+        fail($sformatf("egress %0d backlogged and below its limit has had no grant accepted for %0d matches since cycle %0d, bound %0d",
+                       e, waited, wait_start[e], wait_bound));
+    end
+  endfunction
+
+  // flood draws
+  function automatic logic [31:0] flood_next();
+    flood_state = flood_state ^ (flood_state << 13);
+    flood_state = flood_state ^ (flood_state >> 17);
+    flood_state = flood_state ^ (flood_state << 5);
+    return flood_state;
+  endfunction
+
+  function automatic void flood_offer(input int ingress);
+    int free [QUEUES];
+    int count = 0;
+    int queue;
+    int egress;
+    logic [1:0] klass;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (slots[ingress*QUEUES + q] <= 0) continue;
+      if (transition[q % PORTS] || pause_mask[q % PORTS]) continue;
+      free[count] = q;
+      count++;
+    end
+    if (count == 0) return;
+    queue = free[flood_next() % 32'(count)];
+    egress = queue % PORTS;
+    klass = queue < PORTS ? 2'd0 : 2'd1;
+    offered[ingress].value = {17'(flood_handle), 9'd8, klass, 4'(egress)};
+    offered[ingress].force_full = 1'b0;
+    offered[ingress].probe = 1'b0;
+    offered[ingress].drop_expected = 1'b0;
+    offered[ingress].during_disable = 1'b0;
+    offered[ingress].taken = -1;
+    offered[ingress].order = send_order[ingress]++;
+    offered[ingress].serial = serial[ingress]++;
+    offer_valid[ingress] = 1'b1;
+    slots[ingress*QUEUES + queue]--;
+    flood_handle++;
+    flood_count[ingress][klass]++;
+    flood_data[ingress][klass] += 8;
+  endfunction
+
   function automatic string load_name(input int load);
     case (load)
       0: return "permutation";
@@ -999,6 +1096,7 @@ module egress_scheduler_tb;
 
       slot_deadlines();
       check_ports();
+      if (wait_active) accept_waits();
     end
     gnt_previous = in_reset ? '0 : gnt_valid;
 
@@ -1076,6 +1174,8 @@ module egress_scheduler_tb;
           // a descriptor offered without a slot borrows one, which the queue gives back when it leaves
           if (chosen < QUEUES) slots[i*QUEUES + chosen]--;
         end
+      end else if (!offer_valid[i] && flood_mask[i]) begin
+        flood_offer(i);
       end
       valid_next[i] = offer_valid[i];
       if (offer_valid[i]) desc_next[32*i +: 32] = offered[i].value;
@@ -1643,9 +1743,11 @@ module egress_scheduler_tb;
         OP_RETURN_TOTAL: begin
           int ingress = a[3:0];
           int klass = a[9:8];
-          if (return_count[ingress][klass] != longint'(b) || return_data[ingress][klass] != longint'(c))
-            fail($sformatf("ingress %0d class %0d: %0d descriptors with %0d data credits taken, the model expects %0d with %0d",
-                           ingress, klass, return_count[ingress][klass], return_data[ingress][klass], b, c));
+          longint count = return_count[ingress][klass] - flood_count[ingress][klass];
+          longint data = return_data[ingress][klass] - flood_data[ingress][klass];
+          if (count != longint'(b) || data != longint'(c))
+            fail($sformatf("ingress %0d class %0d: %0d descriptors with %0d data credits taken beside the bench's own draws, the model expects %0d with %0d",
+                           ingress, klass, count, data, b, c));
         end
         OP_ATTRIBUTE: attribute_exact = a[0];
         OP_TIMEOUT: watchdog_steps = step + int'(a);
@@ -1687,6 +1789,23 @@ module egress_scheduler_tb;
           queued_size++;
         end
         OP_REG_SETTLE: reg_settle();
+        OP_FLOOD: begin
+          flood_mask = a[PORTS-1:0];
+          if (b != 0) flood_state = b;
+          $display("bench draws descriptors for ingresses %h from cycle %0d", flood_mask, step);
+        end
+        OP_ACCEPT_WAIT: begin
+          if (a != 0) begin
+            wait_active = 1'b1;
+            wait_bound = a;
+            wait_longest = 0;
+            for (int e = 0; e < port_count; e++) wait_start[e] = step;
+          end else begin
+            wait_active = 1'b0;
+            $display("longest wait of a backlogged egress for an accepted grant: %0d matches (egress %0d from cycle %0d), bound %0d",
+                     wait_longest, wait_egress, wait_step, wait_bound);
+          end
+        end
         OP_EXPECT_ORDER: begin
           int first [2];
           logic [31:0] column;
