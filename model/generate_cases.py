@@ -23,7 +23,7 @@ OPS = {name: code for code, name in enumerate([
     "figure", "return_total", "attribute", "expect_rate", "timeout", "reset_offer",
     "expect_ready", "wait_grant", "reg_align", "expect_gap", "wait_reg", "update_probe", "probe_window",
     "parity", "slot_delay", "gap_begin", "gap_pair", "gap_end", "access_parity", "reg_reset_idle", "expect_order",
-    "read_later", "write_later", "reg_settle", "flood", "accept_wait",
+    "read_later", "write_later", "reg_settle", "flood", "accept_wait", "run_begin", "run_end",
 ])}
 
 FIGURE_LINE_RATE = 0
@@ -450,8 +450,63 @@ def credit_stall():
         program.op("wait_grant", 0 | (2 << 8), credits, 100)
     program.op("wait", 40)
     program.update(0, COMPLETION, 200, 0)
+    program.op("wait_idle", 20000)
+    resume_at_virtual_time(program)
     program.finish()
     return program
+
+
+def resume_bound(weights, egress, ahead, ahead_size, resumed, resumed_size):
+    """Grants in a row that a pair resumed at the virtual time can take from a backlogged pair, which stands
+    at most its own stand-in increment ahead of that time: (own * d + d - 1) / c + 1 for the resumed pair's
+    increment c / d, as in tag_bound with no reach behind the virtual time."""
+    scheduler = Scheduler(weights, TAG_WIDTH)
+    own = scheduler.stand_in_increment(egress, ahead, ahead_size)
+    numerator, divisor = scheduler.fraction(egress, resumed, resumed_size)
+    return (own * divisor + divisor - 1) // numerator + 1
+
+
+def resume_at_virtual_time(program):
+    # Pair a keeps a full queue of 257-credit TLPs at each egress and pair b resumes beside it, at egress 2
+    # after an idle gap and at egress 5 released from a non-posted header stall by an UpdateFC. Each round
+    # resumes b in the other match phase, since a pair that turns active in an accept cycle is the case that
+    # the raise must not miss. Every burst outlasts the bound, so a b that claimed service would show it.
+    program.label("pairs resumed after idle and after a credit stall, beside a pair with a full queue")
+    rng = random.Random(5)
+    idle_egress, idle_pair = 2, (3, 4)
+    stall_egress, stall_pair = 5, (6, 7)
+    rounds = 2
+    burst = 300
+    gaps = [rng.randrange(40, 240) for _ in range(rounds)]
+    weights = [[program.block.weight(egress, ingress) for ingress in range(PORTS)] for egress in range(PORTS)]
+    bound = max(resume_bound(weights, egress, ahead, SIZE_MAX, resumed, 0)
+                for egress, (ahead, resumed) in ((idle_egress, idle_pair), (stall_egress, stall_pair)))
+    program.label(f"bound {bound} grants in a row")
+    program.credits(idle_egress, POSTED, 0, 0)
+    program.credits(stall_egress, POSTED, 0, 0)
+    program.credits(stall_egress, NON_POSTED, 1, 0)
+    program.enable(program.enabled_mask() | (1 << idle_egress) | (1 << stall_egress))
+    # a is served in every match of a gap and about once in each burst
+    for egress, (ahead, _) in ((idle_egress, idle_pair), (stall_egress, stall_pair)):
+        program.push(ahead, egress, POSTED, SIZE_MAX, sum(gaps) // 2 + 4 * rounds + 20)
+    # b's non-posted queue stays full through every stall
+    program.push(stall_pair[1], stall_egress, NON_POSTED, 0, 5)
+    program.op("count_begin")
+    for egress, (_, resumed) in ((idle_egress, idle_pair), (stall_egress, stall_pair)):
+        program.op("run_begin", egress | (resumed << 8), bound)
+    program.op("wait_grant", stall_egress | ((stall_pair[1] + 1) << 8), 1, 200)
+    for index, gap in enumerate(gaps):
+        program.op("wait", gap)
+        program.op("parity", index % 2)
+        program.push(stall_pair[1], stall_egress, NON_POSTED, 0, burst)
+        program.update(stall_egress, NON_POSTED, burst, 0, together=True)
+        program.push(idle_pair[1], idle_egress, POSTED, 0, burst)
+        program.op("wait_grant", idle_egress | ((idle_pair[1] + 1) << 8), (index + 1) * burst, 4 * burst)
+        program.op("wait_grant", stall_egress | ((stall_pair[1] + 1) << 8), 1 + (index + 1) * burst, 4 * burst)
+    for egress, (_, resumed) in ((idle_egress, idle_pair), (stall_egress, stall_pair)):
+        program.op("run_end", egress, rounds)
+    program.update(stall_egress, NON_POSTED, 4, 0)
+    program.op("wait_idle", 4000)
 
 
 def round_robin(index):

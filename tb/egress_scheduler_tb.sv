@@ -81,6 +81,8 @@ module egress_scheduler_tb;
   localparam int OP_REG_SETTLE = 51;
   localparam int OP_FLOOD = 52;
   localparam int OP_ACCEPT_WAIT = 53;
+  localparam int OP_RUN_BEGIN = 54;
+  localparam int OP_RUN_END = 55;
 
   // figures
   localparam int FIGURE_LINE_RATE = 0;
@@ -353,6 +355,13 @@ module egress_scheduler_tb;
   int wait_longest = 0;
   int wait_egress = 0;
   int wait_step = 0;
+
+  // grants in a row to one ingress at an egress
+  int run_ingress [PORTS];
+  int run_bound [PORTS];
+  int run_length [PORTS];
+  int run_longest [PORTS];
+  int run_count [PORTS];
 
   function automatic void fail(input string message);
     if (finished) return;
@@ -839,6 +848,21 @@ module egress_scheduler_tb;
     ingress_grant_egress[ingress][0] = egress;
   endfunction
 
+  // grant runs
+  function automatic void run_grant(input int egress, input int ingress);
+    if (run_ingress[egress] < 0) return;
+    if (ingress != run_ingress[egress]) begin
+      if (run_length[egress] > 0) run_count[egress]++;
+      run_length[egress] = 0;
+      return;
+    end
+    run_length[egress]++;
+    if (run_length[egress] > run_longest[egress]) run_longest[egress] = run_length[egress];
+    if (run_length[egress] > run_bound[egress])
+      fail($sformatf("egress %0d granted ingress %0d %0d times in a row, bound %0d", egress, ingress,
+                     run_length[egress], run_bound[egress]));
+  endfunction
+
   // accept waits
   // An egress waits while it is enabled, below its read-out limit and holds a queue head with credits.
   function automatic bit egress_waiting(input int egress);
@@ -1081,6 +1105,7 @@ module egress_scheduler_tb;
           if (gnt_previous[e]) fail($sformatf("egress %0d granted in two consecutive cycles", e));
           check_grant(e, gnt_desc[32*e +: 32]);
           if (gap_active) gap_grant(e, int'(gnt_desc[32*e +: 4]));
+          run_grant(e, int'(gnt_desc[32*e +: 4]));
         end else if (gnt_valid[e] !== 1'b0) fail($sformatf("gnt_valid[%0d] is unknown", e));
       end
 
@@ -1447,6 +1472,7 @@ module egress_scheduler_tb;
       serial[i] = 0;
       offer_valid[i] = 1'b0;
       for (int load = 0; load < LOADS; load++) rate_bytes[load][i] = 0;
+      run_ingress[i] = -1;
       for (int j = 0; j < port_count; j++) starve_gap[i][j] = 0;
     end
     for (int k = 0; k < 5; k++) figure_valid[k] = 1'b0;
@@ -1805,6 +1831,23 @@ module egress_scheduler_tb;
             $display("longest wait of a backlogged egress for an accepted grant: %0d matches (egress %0d from cycle %0d), bound %0d",
                      wait_longest, wait_egress, wait_step, wait_bound);
           end
+        end
+        OP_RUN_BEGIN: begin
+          run_ingress[a[3:0]] = a[11:8];
+          run_bound[a[3:0]] = b;
+          run_length[a[3:0]] = 0;
+          run_longest[a[3:0]] = 0;
+          run_count[a[3:0]] = 0;
+        end
+        OP_RUN_END: begin
+          int egress = a[3:0];
+          if (run_length[egress] > 0) run_count[egress]++;
+          $display("egress %0d: longest run of grants to ingress %0d %0d in %0d runs, bound %0d", egress,
+                   run_ingress[egress], run_longest[egress], run_count[egress], run_bound[egress]);
+          if (run_count[egress] < int'(b))
+            fail($sformatf("egress %0d granted ingress %0d in %0d runs, expected at least %0d", egress,
+                           run_ingress[egress], run_count[egress], b));
+          run_ingress[egress] = -1;
         end
         OP_EXPECT_ORDER: begin
           int first [2];
