@@ -23,7 +23,7 @@ OPS = {name: code for code, name in enumerate([
     "figure", "return_total", "attribute", "expect_rate", "timeout", "reset_offer",
     "expect_ready", "wait_grant", "reg_align", "expect_gap", "wait_reg", "update_probe", "probe_window",
     "parity", "slot_delay", "gap_begin", "gap_pair", "gap_end", "access_parity", "reg_reset_idle", "expect_order",
-    "read_later", "write_later", "reg_settle",
+    "read_later", "write_later", "reg_settle", "flood", "accept_wait", "run_begin", "run_end",
 ])}
 
 FIGURE_LINE_RATE = 0
@@ -39,11 +39,17 @@ HOT_MATCHED_FLOOR = 45
 AT_LEAST = 1
 SHARE_TOLERANCE = 0.06
 SHARE_SLACK = 3
-MAX_MIN_FLOOR = 0.7
+MAX_MIN_FLOOR = 0.8
 UNIFORM_MATCHED_FLOOR = 65
 AT_MOST = 2
 EXACT = 0
 REGISTER_ACCESS_CYCLES = 63
+FULL_LOAD_SEED = 143
+FULL_LOAD_CYCLES = 1000
+# the link layer takes a returned slot back one cycle later than in the other runs
+FULL_LOAD_SLOT_DELAY = 2
+# matches in which a backlogged egress below its limit must have a grant accepted
+ACCEPT_WAIT_BOUND = 64
 
 
 def weight_address(egress, ingress):
@@ -381,9 +387,7 @@ def refill_from_write_buffer(program):
         program.op("wait", 30)
         program.op("expect_grants", column, 4, EXACT)
         program.op("expect_grants", other | ((ingress + 1) << 8), 1, EXACT)
-        # The other egress competes for the same ingress until it is served, and the accept rules may then cost
-        # the queue two matches, so back-to-back pops are required only from the last refill on.
-        program.op("expect_gap", column, 3, 2)
+        program.op("expect_gap", column, 1, 2)
     program.op("wait_idle", 400)
 
 
@@ -446,8 +450,63 @@ def credit_stall():
         program.op("wait_grant", 0 | (2 << 8), credits, 100)
     program.op("wait", 40)
     program.update(0, COMPLETION, 200, 0)
+    program.op("wait_idle", 20000)
+    resume_at_virtual_time(program)
     program.finish()
     return program
+
+
+def resume_bound(weights, egress, ahead, ahead_size, resumed, resumed_size):
+    """Grants in a row that a pair resumed at the virtual time can take from a backlogged pair, which stands
+    at most its own stand-in increment ahead of that time: (own * d + d - 1) / c + 1 for the resumed pair's
+    increment c / d, as in tag_bound with no reach behind the virtual time."""
+    scheduler = Scheduler(weights, TAG_WIDTH)
+    own = scheduler.stand_in_increment(egress, ahead, ahead_size)
+    numerator, divisor = scheduler.fraction(egress, resumed, resumed_size)
+    return (own * divisor + divisor - 1) // numerator + 1
+
+
+def resume_at_virtual_time(program):
+    # Pair a keeps a full queue of 257-credit TLPs at each egress and pair b resumes beside it, at egress 2
+    # after an idle gap and at egress 5 released from a non-posted header stall by an UpdateFC. Each round
+    # resumes b in the other match phase, since a pair that turns active in an accept cycle is the case that
+    # the raise must not miss. Every burst outlasts the bound, so a b that claimed service would show it.
+    program.label("pairs resumed after idle and after a credit stall, beside a pair with a full queue")
+    rng = random.Random(5)
+    idle_egress, idle_pair = 2, (3, 4)
+    stall_egress, stall_pair = 5, (6, 7)
+    rounds = 2
+    burst = 300
+    gaps = [rng.randrange(40, 240) for _ in range(rounds)]
+    weights = [[program.block.weight(egress, ingress) for ingress in range(PORTS)] for egress in range(PORTS)]
+    bound = max(resume_bound(weights, egress, ahead, SIZE_MAX, resumed, 0)
+                for egress, (ahead, resumed) in ((idle_egress, idle_pair), (stall_egress, stall_pair)))
+    program.label(f"bound {bound} grants in a row")
+    program.credits(idle_egress, POSTED, 0, 0)
+    program.credits(stall_egress, POSTED, 0, 0)
+    program.credits(stall_egress, NON_POSTED, 1, 0)
+    program.enable(program.enabled_mask() | (1 << idle_egress) | (1 << stall_egress))
+    # a is served in every match of a gap and about once in each burst
+    for egress, (ahead, _) in ((idle_egress, idle_pair), (stall_egress, stall_pair)):
+        program.push(ahead, egress, POSTED, SIZE_MAX, sum(gaps) // 2 + 4 * rounds + 20)
+    # b's non-posted queue stays full through every stall
+    program.push(stall_pair[1], stall_egress, NON_POSTED, 0, 5)
+    program.op("count_begin")
+    for egress, (_, resumed) in ((idle_egress, idle_pair), (stall_egress, stall_pair)):
+        program.op("run_begin", egress | (resumed << 8), bound)
+    program.op("wait_grant", stall_egress | ((stall_pair[1] + 1) << 8), 1, 200)
+    for index, gap in enumerate(gaps):
+        program.op("wait", gap)
+        program.op("parity", index % 2)
+        program.push(stall_pair[1], stall_egress, NON_POSTED, 0, burst)
+        program.update(stall_egress, NON_POSTED, burst, 0, together=True)
+        program.push(idle_pair[1], idle_egress, POSTED, 0, burst)
+        program.op("wait_grant", idle_egress | ((idle_pair[1] + 1) << 8), (index + 1) * burst, 4 * burst)
+        program.op("wait_grant", stall_egress | ((stall_pair[1] + 1) << 8), 1 + (index + 1) * burst, 4 * burst)
+    for egress, (_, resumed) in ((idle_egress, idle_pair), (stall_egress, stall_pair)):
+        program.op("run_end", egress, rounds)
+    program.update(stall_egress, NON_POSTED, 4, 0)
+    program.op("wait_idle", 4000)
 
 
 def round_robin(index):
@@ -1859,6 +1918,7 @@ def matching():
         program.push(0, 0, POSTED, 8)
         program.push(0, 1, POSTED, 8)
         program.push(1, 1, POSTED, 16)
+    full_load_registers(program, range(2, PORTS), queued=True)
     program.op("wait", 40)
     for ingress, egress in ((0, 0), (0, 1), (1, 1)):
         program.op("starve", egress | (ingress << 8), 1)
@@ -1866,8 +1926,46 @@ def matching():
     program.op("starve", 0, 0)
     program.op("figure", FIGURE_GRANT_GAP, 64, AT_MOST)
     program.op("wait_idle", 4000)
+    full_uniform_load(program)
     program.finish()
     return program
+
+
+def full_load_registers(program, egresses, queued=False):
+    # Weight 1 on every pair, limit 8 and infinite posted and non-posted credits. Queued writes go behind
+    # traffic that leaves these egresses idle.
+    write = program.write_later if queued else program.write
+    mask = sum(1 << egress for egress in egresses)
+    for egress in egresses:
+        for ingress in range(PORTS):
+            if program.block.weights[egress][ingress]:
+                write(weight_address(egress, ingress), 0)
+        if program.block.limits[egress] != 7:
+            write(LIMIT_BASE + egress, 7)
+    enabled = program.enabled_mask()
+    write(ENABLE_ADDRESS, enabled & ~mask)
+    for egress in egresses:
+        for klass in (POSTED, NON_POSTED):
+            write(credit_address(egress, klass), 0)
+    write(ENABLE_ADDRESS, enabled | mask)
+
+
+def full_uniform_load(program):
+    program.label("every queue kept full, descriptors to uniformly drawn free queues, infinite credits")
+    credits = program.block.credits
+    finite = [egress for egress in range(PORTS)
+              if not all(credits[egress][klass].header.infinite and credits[egress][klass].data.infinite
+                         for klass in (POSTED, NON_POSTED))]
+    full_load_registers(program, finite)
+    program.op("readout", ALL, 1, 1)
+    program.op("slot_delay", FULL_LOAD_SLOT_DELAY)
+    program.op("flood", ALL, FULL_LOAD_SEED)
+    program.op("wait", 40)
+    program.op("accept_wait", ACCEPT_WAIT_BOUND)
+    program.op("wait", FULL_LOAD_CYCLES)
+    program.op("accept_wait", 0)
+    program.op("flood", 0)
+    program.op("wait_idle", 2000)
 
 
 RUNS = [workload, latency, fairness, credit_stall, credits, ordering, registers, resets, link_down, errors,

@@ -79,6 +79,10 @@ module egress_scheduler_tb;
   localparam int OP_READ_LATER = 49;
   localparam int OP_WRITE_LATER = 50;
   localparam int OP_REG_SETTLE = 51;
+  localparam int OP_FLOOD = 52;
+  localparam int OP_ACCEPT_WAIT = 53;
+  localparam int OP_RUN_BEGIN = 54;
+  localparam int OP_RUN_END = 55;
 
   // figures
   localparam int FIGURE_LINE_RATE = 0;
@@ -337,11 +341,40 @@ module egress_scheduler_tb;
   int ingress_grant_step [PORTS][2];
   int ingress_grant_egress [PORTS][2];
 
+  // descriptors drawn by the bench, to a free queue of each flooding ingress
+  logic [PORTS-1:0] flood_mask = '0;
+  logic [31:0] flood_state = 32'h1;
+  int unsigned flood_handle = 0;
+  longint flood_count [PORTS][3];
+  longint flood_data [PORTS][3];
+
+  // matches that a backlogged egress waits for an accepted grant
+  bit wait_active = 1'b0;
+  int wait_bound = 0;
+  int wait_start [PORTS];
+  int wait_longest = 0;
+  int wait_egress = 0;
+  int wait_step = 0;
+
+  // grants in a row to one ingress at an egress
+  int run_ingress [PORTS];
+  int run_bound [PORTS];
+  int run_length [PORTS];
+  int run_longest [PORTS];
+  int run_count [PORTS];
+
   function automatic void fail(input string message);
     if (finished) return;
     $display("BENCH FAIL: %s (test %s, cycle %0d, time %0t)", message, test_name, step, $realtime);
     finished = 1'b1;
     $finish;
+  endfunction
+
+  // A missed grant count or gap fails the run at its end, so that the checks after it still run.
+  function automatic void miss(input string message);
+    string text = $sformatf("%s at cycle %0d", message, step);
+    $display("miss: %s", text);
+    if (deferred == "") deferred = text;
   endfunction
 
   // containers
@@ -462,6 +495,8 @@ module egress_scheduler_tb;
         data_infinite[i][c] = 1'b0;
         return_count[i][c] = 0;
         return_data[i][c] = 0;
+        flood_count[i][c] = 0;
+        flood_data[i][c] = 0;
       end
     end
     for (int q = 0; q < queue_total; q++) begin
@@ -813,6 +848,99 @@ module egress_scheduler_tb;
     ingress_grant_egress[ingress][0] = egress;
   endfunction
 
+  // grant runs
+  function automatic void run_grant(input int egress, input int ingress);
+    if (run_ingress[egress] < 0) return;
+    if (ingress != run_ingress[egress]) begin
+      if (run_length[egress] > 0) run_count[egress]++;
+      run_length[egress] = 0;
+      return;
+    end
+    run_length[egress]++;
+    if (run_length[egress] > run_longest[egress]) run_longest[egress] = run_length[egress];
+    if (run_length[egress] > run_bound[egress])
+      fail($sformatf("egress %0d granted ingress %0d %0d times in a row, bound %0d", egress, ingress,
+                     run_length[egress], run_bound[egress]));
+  endfunction
+
+  // accept waits
+  // An egress waits while it is enabled, below its read-out limit and holds a queue head with credits.
+  function automatic bit egress_waiting(input int egress);
+    if (!enable_shadow[egress] || transition[egress]) return 1'b0;
+    if (readout_size[egress] >= int'(limit_shadow[egress]) + 1) return 1'b0;
+    for (int i = 0; i < port_count; i++) begin
+      for (int half = 0; half < half_count; half++) begin
+        int index = i*QUEUES + egress + half*PORTS;
+        logic [1:0] klass;
+        int size;
+        if (queue_size[index] == 0) continue;
+        klass = queue_items[index][0].value[5:4];
+        size = int'(queue_items[index][0].value[14:6]);
+        if ((header_infinite[egress][klass] || header_credit[egress][klass] >= 1) &&
+            (data_infinite[egress][klass] || data_credit[egress][klass] >= size)) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void accept_waits();
+    for (int e = 0; e < port_count; e++) begin
+      int waited;
+      if (gnt_valid[e] === 1'b1 || !egress_waiting(e)) begin
+        wait_start[e] = step;
+        continue;
+      end
+      waited = (step - wait_start[e]) / 2;
+      if (waited > wait_longest) begin
+        wait_longest = waited;
+        wait_egress = e;
+        wait_step = wait_start[e];
+      end
+      if (waited > wait_bound)
+        fail($sformatf("egress %0d backlogged and below its limit has had no grant accepted for %0d matches since cycle %0d, bound %0d",
+                       e, waited, wait_start[e], wait_bound));
+    end
+  endfunction
+
+  // flood draws
+  function automatic logic [31:0] flood_next();
+    flood_state = flood_state ^ (flood_state << 13);
+    flood_state = flood_state ^ (flood_state >> 17);
+    flood_state = flood_state ^ (flood_state << 5);
+    return flood_state;
+  endfunction
+
+  function automatic void flood_offer(input int ingress);
+    int free [QUEUES];
+    int count = 0;
+    int queue;
+    int egress;
+    logic [1:0] klass;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (slots[ingress*QUEUES + q] <= 0) continue;
+      if (transition[q % PORTS] || pause_mask[q % PORTS]) continue;
+      free[count] = q;
+      count++;
+    end
+    if (count == 0) return;
+    queue = free[flood_next() % 32'(count)];
+    egress = queue % PORTS;
+    klass = queue < PORTS ? 2'd0 : 2'd1;
+    offered[ingress].value = {17'(flood_handle), 9'd8, klass, 4'(egress)};
+    offered[ingress].force_full = 1'b0;
+    offered[ingress].probe = 1'b0;
+    offered[ingress].drop_expected = 1'b0;
+    offered[ingress].during_disable = 1'b0;
+    offered[ingress].taken = -1;
+    offered[ingress].order = send_order[ingress]++;
+    offered[ingress].serial = serial[ingress]++;
+    offer_valid[ingress] = 1'b1;
+    slots[ingress*QUEUES + queue]--;
+    flood_handle++;
+    flood_count[ingress][klass]++;
+    flood_data[ingress][klass] += 8;
+  endfunction
+
   function automatic string load_name(input int load);
     case (load)
       0: return "permutation";
@@ -977,6 +1105,7 @@ module egress_scheduler_tb;
           if (gnt_previous[e]) fail($sformatf("egress %0d granted in two consecutive cycles", e));
           check_grant(e, gnt_desc[32*e +: 32]);
           if (gap_active) gap_grant(e, int'(gnt_desc[32*e +: 4]));
+          run_grant(e, int'(gnt_desc[32*e +: 4]));
         end else if (gnt_valid[e] !== 1'b0) fail($sformatf("gnt_valid[%0d] is unknown", e));
       end
 
@@ -992,6 +1121,7 @@ module egress_scheduler_tb;
 
       slot_deadlines();
       check_ports();
+      if (wait_active) accept_waits();
     end
     gnt_previous = in_reset ? '0 : gnt_valid;
 
@@ -1069,6 +1199,8 @@ module egress_scheduler_tb;
           // a descriptor offered without a slot borrows one, which the queue gives back when it leaves
           if (chosen < QUEUES) slots[i*QUEUES + chosen]--;
         end
+      end else if (!offer_valid[i] && flood_mask[i]) begin
+        flood_offer(i);
       end
       valid_next[i] = offer_valid[i];
       if (offer_valid[i]) desc_next[32*i +: 32] = offered[i].value;
@@ -1340,6 +1472,7 @@ module egress_scheduler_tb;
       serial[i] = 0;
       offer_valid[i] = 1'b0;
       for (int load = 0; load < LOADS; load++) rate_bytes[load][i] = 0;
+      run_ingress[i] = -1;
       for (int j = 0; j < port_count; j++) starve_gap[i][j] = 0;
     end
     for (int k = 0; k < 5; k++) figure_valid[k] = 1'b0;
@@ -1506,7 +1639,7 @@ module egress_scheduler_tb;
           int column = a[15:8];
           int seen = grants_window[egress][column];
           if ((c == 0 && seen != b) || (c == 1 && seen < b) || (c == 2 && seen > b))
-            fail($sformatf("egress %0d granted %0d TLPs%s, expected %s%0d", egress, seen,
+            miss($sformatf("egress %0d granted %0d TLPs%s, expected %s%0d", egress, seen,
                            column == 0 ? "" : $sformatf(" of ingress %0d", column - 1),
                            c == 0 ? "" : (c == 1 ? "at least " : "at most "), b));
         end
@@ -1636,9 +1769,11 @@ module egress_scheduler_tb;
         OP_RETURN_TOTAL: begin
           int ingress = a[3:0];
           int klass = a[9:8];
-          if (return_count[ingress][klass] != longint'(b) || return_data[ingress][klass] != longint'(c))
-            fail($sformatf("ingress %0d class %0d: %0d descriptors with %0d data credits taken, the model expects %0d with %0d",
-                           ingress, klass, return_count[ingress][klass], return_data[ingress][klass], b, c));
+          longint count = return_count[ingress][klass] - flood_count[ingress][klass];
+          longint data = return_data[ingress][klass] - flood_data[ingress][klass];
+          if (count != longint'(b) || data != longint'(c))
+            fail($sformatf("ingress %0d class %0d: %0d descriptors with %0d data credits taken beside the bench's own draws, the model expects %0d with %0d",
+                           ingress, klass, count, data, b, c));
         end
         OP_ATTRIBUTE: attribute_exact = a[0];
         OP_TIMEOUT: watchdog_steps = step + int'(a);
@@ -1662,10 +1797,12 @@ module egress_scheduler_tb;
           int previous = -1;
           for (int k = 0; k < grant_log_size[egress]; k++) begin
             if (column != 0 && grant_log_ingress[egress][k] != column - 1) continue;
-            if (index > int'(b) && grant_log_step[egress][k] - previous > int'(c))
-              fail($sformatf("egress %0d: grant %0d%s came %0d cycles after the one before, expected at most %0d",
+            if (index > int'(b) && grant_log_step[egress][k] - previous > int'(c)) begin
+              miss($sformatf("egress %0d: grant %0d%s came %0d cycles after the one before, expected at most %0d",
                              egress, index, column == 0 ? "" : $sformatf(" of ingress %0d", column - 1),
                              grant_log_step[egress][k] - previous, c));
+              break;
+            end
             previous = grant_log_step[egress][k];
             index++;
           end
@@ -1678,6 +1815,40 @@ module egress_scheduler_tb;
           queued_size++;
         end
         OP_REG_SETTLE: reg_settle();
+        OP_FLOOD: begin
+          flood_mask = a[PORTS-1:0];
+          if (b != 0) flood_state = b;
+          $display("bench draws descriptors for ingresses %h from cycle %0d", flood_mask, step);
+        end
+        OP_ACCEPT_WAIT: begin
+          if (a != 0) begin
+            wait_active = 1'b1;
+            wait_bound = a;
+            wait_longest = 0;
+            for (int e = 0; e < port_count; e++) wait_start[e] = step;
+          end else begin
+            wait_active = 1'b0;
+            $display("longest wait of a backlogged egress for an accepted grant: %0d matches (egress %0d from cycle %0d), bound %0d",
+                     wait_longest, wait_egress, wait_step, wait_bound);
+          end
+        end
+        OP_RUN_BEGIN: begin
+          run_ingress[a[3:0]] = a[11:8];
+          run_bound[a[3:0]] = b;
+          run_length[a[3:0]] = 0;
+          run_longest[a[3:0]] = 0;
+          run_count[a[3:0]] = 0;
+        end
+        OP_RUN_END: begin
+          int egress = a[3:0];
+          if (run_length[egress] > 0) run_count[egress]++;
+          $display("egress %0d: longest run of grants to ingress %0d %0d in %0d runs, bound %0d", egress,
+                   run_ingress[egress], run_longest[egress], run_count[egress], run_bound[egress]);
+          if (run_count[egress] < int'(b))
+            fail($sformatf("egress %0d granted ingress %0d in %0d runs, expected at least %0d", egress,
+                           run_ingress[egress], run_count[egress], b));
+          run_ingress[egress] = -1;
+        end
         OP_EXPECT_ORDER: begin
           int first [2];
           logic [31:0] column;
