@@ -13,65 +13,44 @@ and the port and register behaviour `doc/interface.rst`.
 The picture shows run route-7's final database (RTL of commit 3e43612),
 made with `flow/layout_image.tcl` (`make layout-image ECO_STAGE=0`).
 
-The design is **not signed off**. Run route-7 (`runs/route_7.rst`) took the
-RTL of 3e43612 from its placed database through the clock tree, global
-route, one detailed router iteration and finishing to a routed database, a
-GDS and timing views. The whole sign-off command was run on it twice in
-both modes, and the second run ended in `SIGNOFF FAIL` after 5 h 5 min. The
-logic, function, placement, grid, power and constraint checks pass on the
-routed netlist. It fails on DRC, routing and LVS (the router stopped after
-its first iteration with 45,297 markers, and LVS traces 3,132 shorts), on slack
-(setup -278.9 ps at SS in the matcher's credit loop, hold -31.5 ps at FF),
-on electrical limits (11,290 pins over the slew limit, mostly behind
-`test_mode`), on clocks (port register skew up to 86.7 ps against 55.6 ps)
-and on static IR drop (33.2% on VSS and 9.5% on VDD in the west of the SRAM
-field, against 2%). The current RTL is that of commit c603775 again (the
-credit read-back in the matcher's slices), since keeping the weights in the
-slices as well (25550ce) made the credit loop worse. With the new clock tree
-and the global route's repairs it misses by 246.4 ps (run rb-2), and the
-clock transition stays within 60 ps. With the queue summaries of each egress
-placed in its slice's region, placement misses by 163.9 ps (run summary-a)
-where it missed by 275.2 ps, and the credit loop no longer leads. After
-its clock tree it misses by 283.6 ps (runs summary-a and main-1), on the
-enables of the queue summaries' clock gates. The current RTL (commit
-6d61726) registers the refill valid for each slice and the weight-write
-strobe for each egress, and placement misses by 161.5 ps with 31% less
-total negative slack (run refill-2); the grant cycle and the accept loop
-now lead. Moving the cells of failing paths to SLVT after repair, and
-buffering the nets of the paths that still fail again whole, takes
-placement to +1.1 ps with no failing endpoint (run slvt-4), within the 55
-ps that the placed design must meet. After its clock tree it missed by
-212.3 ps on a scan output whose bound counted the launch clock's latency.
-With the scan ports bounded without clock latency in func, and each scan
-chain walked one clock net at a time once the tree exists, the tree stage
-misses by 72.6 ps and inserts 5,620 hold buffers where it inserted 14,241,
-with the clock transition still at 47.6 ps (run vt5, `runs/shift_hold.rst`). The global route of
-slvt-4's tree did not converge: its first pattern route overflows 118,160
-times, most round the notch's inner corner where nets between the two arms
-of the L meet, in cells placed at 75 to 94% density (route-8,
-`runs/route_congestion.rst`). Placement now spreads to 0.52, which placed the
-same netlist at +1.4 ps with 55 to 75% there (p52), and a run of the whole
-flow with it and the new power grid has started (grid-1). The power grid's
-SRAM row bridges bring an estimate of the drop on slvt-4's placement to 5.4%
-on VSS and 3.1% on VDD (`runs/sram_bridges.rst`). Line rate under
-backlogged loads is short of its target.
+The design is **not signed off**. The latest routed block is run route-7
+(RTL of 3e43612, `runs/route_7.rst`): one detailed router iteration, a GDS,
+timing views and a whole sign-off run in both modes, which ended in
+`SIGNOFF FAIL` on DRC, routing and LVS after that one iteration, setup
+(-278.9 ps), hold (-31.5 ps), electrical limits, port register skew and
+static IR drop, each in `signoff/pending`. Since then the RTL has moved the
+credit read-back and the queue summaries into the matcher's slices and
+registered the refill valid and the weight strobes (6d61726), and it now
+mends the accept order between declined egresses, the idle rule of the
+service tags and the reset path of the register access strobe (a271ae7,
+`runs/arbitration_mends.rst`, `runs/reset_strobe_and_scan_enable.rst`). The
+flow now swaps the cells of failing paths to SLVT, walks the scan chains by
+clock net after the tree and places at a density of 0.52. On 6d61726 its
+placement met setup (+1.1 ps, slvt-4) and its clock tree missed by 72.6 ps
+(vt5). Its global route does not converge: nets between the two arms of the
+L meet at the notch's inner corner (`runs/route_congestion.rst`), so no
+placement of the current flow has been routed and the whole sign-off run has
+not been made on the current RTL. Run mend-1 takes a271ae7 through the
+current flow (`runs/runs.rst`). Line rate under backlogged loads is short of
+its target, and two bench checks miss (`signoff/pending`).
 
 ## Targets
 
-Bench figures come from the whole sign-off runs on route-7 (RTL 3e43612) and
-the test command on 25af2cb (RTL of c603775, fairness run with every pair at
-weight 16 beside another for 450 matches), which agree, and the test command
-on 6d61726 gives every bench figure again. Layout figures name
-their run in `runs/runs.rst`.
+Bench figures come from the test command on the RTL of a271ae7 at
+`TAG_WIDTH` 8 (`runs/arbitration_mends.rst`), and layout figures name their
+run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS with aging | after the clock tree -72.6 ps, TNS -1.7 ns, with the scan chains walked by clock net and the scan ports bounded without latency in func (vt5; -71.3 ps on 179 endpoints with the SRAMs also clocked early, vt6); after placement at a density of 0.52, +1.4 ps, TNS 0 (p52); global-route parasitics of slvt-4's tree before repair, in a probe: -105.4 ps, TNS -17.2 ns (route-8); after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps on a scan output, -87.3 ps between core registers, TNS -38.4 ns (slvt-4); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs vt5, vt6, p52, route-8, slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
-| Egress line rate, 128-byte TLPs | at least 100% | 52.2% (lowest over loads: permutations 109.8%, one hot ingress with every pair backlogged 52.2%, uniform random with every queue backlogged 69.0%) | bench `test=workload`, sign-off goal, **open** |
+| Egress line rate, 128-byte TLPs | at least 100% | 53.6%, the lowest of three loads: 12 phases of permutations, ingress i to egress i + phase, 100 TLPs per ingress, 109.8%; ingress 0 at weight 16 to every egress with all 144 pairs backlogged on their posted queues, 2,500 matches, 53.6%; 360 posted TLPs per ingress to random egresses (seed 1), 250 matches, 70.7%. With an ingress drawn at random at weight 16, both queues of every pair kept full and 50,000 cycles, the lowest egress over 16 seeds came to 52.5% (scratch run) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
-| Weighted shares | exact long-run, every pair | every pair within 3 grants of the model | bench `test=fairness` |
-| Matched fraction, uniform / hot ingress | at least 65% / 45% | 75.5% / 47.4% | bench `test=matching` |
+| Weighted shares | exact long-run, every pair | every pair within 3 grants of the model; three flows over 600 matches (ingress 6 to egresses 2 and 3, ingress 7 to egress 2): 76%, 77% and 98% of the max-min share against at least 80% | bench `test=fairness`, **open** |
+| No egress refused for ever | every backlogged egress has a grant accepted again | under full uniform load the longest wait is 8 matches, against the bench's bound of 64 | bench `test=matching` |
+| Resume at the virtual time | no saved-up service after idle or a credit stall | at most 256 grants in a row to a resumed pair beside 257-credit TLPs, against 264 | bench `test=credit_stall` |
+| Back-to-back pops after a refill | every two cycles from the second pop | 6 cycles between the second and third pop in 4 of 24 queues beside a competing egress | bench `test=latency`, **open** |
+| Matched fraction, uniform / hot ingress | at least 65% / 45% | 76.5% (220 posted TLPs per ingress, seed 11, 200 matches) / 46.3% (ingress 0 at weight 16 with 260 TLPs, the others 160 random, 200 matches) | bench `test=matching` |
 | Coverage | 90% of lines and branches | 99.8% / 99.2% (c603775, and 864 of 866 lines and 356 of 359 branches on 6d61726) | the figures from the test command on c603775 and 6d61726; its coverage check passes again on 37d1cb8 and in route-7 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the two survivors change no port, see the specification) | test command on 37d1cb8 and on 6d61726 (same two survivors), sign-off mutants in route-7 |
 | Cells | about 50,000 | 163,133 after synthesis and 192,559 after placement for 6d61726, 148,880 logic cells in sign-off's size check against its 150,000 (refill-2); 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs refill-2, readback-2, rb-2, route-7 |
@@ -84,7 +63,9 @@ their run in `runs/runs.rst`.
 | Clock trunks | M6 and M7 only | 401 trunk nets with 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes on M2 to M5 off every pin outline after detailed routing: the trunk report fails | `make trunk-report` on route-7 |
 | Clock transition | at most 60 ps | 47.6 ps after the clock tree stages of slvt-1, slvt-2 and slvt-4 (placement parasitics, every clock pin of both clocks); 109.5 ps in tree-1, before every clock gate was placed beside its registers; 112.2 ps in route-7 before the tree changes of 76b2417 | runs slvt-1, slvt-2, slvt-4, tree-1, route-7 |
 | Clock arrival at port registers | within 5% of the period (55.6 ps) of the mean | 86.7 ps at SS, 107 of 1,992 port registers over | sign-off clocks on route-7, **open** |
-| Clock domain crossings | every crossing has a listed scheme | 7 of 7 | sign-off crossings on the routed block (route-7) |
+| Clock domain crossings | every crossing has a listed scheme | 11 of 11 on the floorplan of mend-1 (RTL a271ae7), each reset entry naming its destinations; 7 of 7 on the routed block of route-7 | sign-off crossings, `--only crossings` on mend-1, route-7 |
+| Reset paths | a reset's assertion reaches other flops only through a register | none of 11,931 flop inputs that a reset reaches is left uncleared (RTL a271ae7); the register access strobe of 83fe889 gives 854 | `make own-check-reset-paths`, CI; sign-off's crossing check does not judge reset-domain crossings |
+| `scan_en` in shift | timed at 100 MHz | setup +5.1 ns, hold +456.5 ps on mend-1's scan-stitched placement (ideal clocks) | `runs/reset_strobe_and_scan_enable.rst` |
 | Equivalence | final netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the routed block (route-7) |
 | Gate simulation | every bench run on both netlists | 24 of 24 | sign-off on the routed block (route-7) |
 | Scan | 16 chains, one for `reg_clk` | 16 chains traced (15 of about 1,727 flops on `clk`, one of 73 on `reg_clk`), and each shifts a pattern through in simulation of the final netlist | `make own-check-floorplan`, `make own-check-scan` on route-7 |
@@ -104,8 +85,21 @@ Closed:
   copies in every unit, the matcher's credit and accept loops restructured
   (commits 56b34f6 and 3e43612), the credit read-back from a slot in each
   matcher slice (c603775) and the tag comparison in one package
-- the self-checking testbench with its reference model: all twelve runs pass,
-  coverage and mutants pass, and gate simulation passes on the routed netlist
+- the self-checking testbench with its reference model: ten of its twelve
+  runs pass on a271ae7 (fairness and latency miss, see below), coverage and
+  mutants pass, and gate simulation passed on the routed netlist of route-7
+- arbitration mends (a271ae7, `runs/arbitration_mends.rst`): two declined
+  egresses at one ingress are ordered by its pointer alone, so no egress is
+  refused for good under full uniform load, and a pair that turns active in
+  an accept cycle is raised to the virtual time. Each has a bench case that
+  fails on 83fe889 and passes now
+- reset paths (`runs/reset_strobe_and_scan_enable.rst`): the register access
+  strobe takes the core reset through a register of its own and the register
+  reset through the decoded register, and the project's reset path check,
+  which proves every other flop that a reset reaches cleared by it, passes
+  in CI and refuses the old strobe. Sign-off's crossing check does not judge
+  reset-domain crossings, so this check stands in for it there
+- `scan_en` is timed in the shift mode at 100 MHz (held low in func)
 - constraints by mode with the long-life set-up, the sign-off configuration
   with every crossing listed and the package's feed points, own flow stages
   from synthesis to hand-off, CI through global placement with the early
@@ -140,6 +134,15 @@ Closed:
   (vt5, `runs/shift_hold.rst`)
 
 Open:
+- two bench checks miss (`signoff/pending`): the three-flow case gives 76%,
+  77% and 98% of the max-min share at `TAG_WIDTH` 8 against 80% (86% each
+  at width 12, and the reference model gives 76.6% at width 8), and beside a
+  competing egress 4 of 24 refill queues wait 6 cycles between their second
+  and third pop against 2. Both come from one grant-accept round per match
+- the bench's bound of 64 matches for a refused egress is measured, not
+  derived; the reference model still orders two declined egresses by lag;
+  the weighted-share check's tolerance is wider than the shares it checks, so
+  it cannot fail
 - sign-off fails on the routed block of route-7 (`SIGNOFF FAIL`, 20 checks
   passing), each miss in `signoff/pending`: DRC, routing rules (42 of 45
   items) and LVS (3,132 shorts, one group joining both
@@ -170,10 +173,11 @@ Open:
   endpoints, led by the queue summaries' clock gate enables (73 endpoints,
   -71.3 ps) and the grant registers (59, -46.8 ps); the gates are clocked
   ahead of their registers by their own delay. The scan output misses of
-  slvt-4's tree (-212.3 ps, a bound that counted the launch latency) and
-  `scan_en` into the `reg_clk` registers (-77.6 ps, a func-rate path that
-  only shift has) are gone with the constraint changes
-  (`runs/shift_hold.rst`)
+  slvt-4's tree (-212.3 ps, a bound that counted the launch latency) are
+  gone with the constraint changes (`runs/shift_hold.rst`). The flow leaves
+  the setup paths of `scan_en` (-77.6 ps into the `reg_clk` registers at the
+  core clock's rate in slvt-4's tree) to the shift mode, whose constraints
+  time it at 100 MHz; the whole sign-off run has not yet been made with them
 - global route: the first route of slvt-4's tree did not converge in 82
   minutes (slvt-1's was stopped after 3 h 30 min), with 118,160 overflows in
   its first pattern route, a third of them on nets that cut across the
