@@ -83,6 +83,8 @@ module egress_scheduler_tb;
   localparam int OP_ACCEPT_WAIT = 53;
   localparam int OP_RUN_BEGIN = 54;
   localparam int OP_RUN_END = 55;
+  localparam int OP_SHARE_OF_MAX_MIN = 56;
+  localparam int OP_POP_GAP = 57;
 
   // figures
   localparam int FIGURE_LINE_RATE = 0;
@@ -90,6 +92,8 @@ module egress_scheduler_tb;
   localparam int FIGURE_MATCHED_UNIFORM = 2;
   localparam int FIGURE_MATCHED_HOT = 3;
   localparam int FIGURE_GRANT_GAP = 4;
+  localparam int FIGURE_THREE_FLOW_SHARE = 5;
+  localparam int FIGURE_REFILL_POP_GAP = 6;
 
   typedef struct {
     logic [31:0] value;
@@ -362,6 +366,10 @@ module egress_scheduler_tb;
   int run_length [PORTS];
   int run_longest [PORTS];
   int run_count [PORTS];
+  real max_min_worst = 0.0;
+  bit max_min_seen = 1'b0;
+  int pop_gap_longest = 0;
+  bit pop_gap_seen = 1'b0;
 
   function automatic void fail(input string message);
     if (finished) return;
@@ -1754,12 +1762,23 @@ module egress_scheduler_tb;
               value = figure_value[a];
               name = (a == FIGURE_MATCHED_UNIFORM) ? "matched_fraction_uniform_pct" : "matched_fraction_hot_pct";
             end
+            FIGURE_THREE_FLOW_SHARE: begin
+              if (!max_min_seen) fail("three-flow shares not measured");
+              value = max_min_worst;
+              name = "three_flow_share_pct";
+            end
+            FIGURE_REFILL_POP_GAP: begin
+              if (!pop_gap_seen) fail("refill pop gaps not measured");
+              value = pop_gap_longest;
+              name = "refill_pop_gap_cycles";
+            end
             default: begin
               value = starve_worst;
               name = "longest_grant_gap_cycles";
             end
           endcase
-          if (a == FIGURE_LATENCY || a == FIGURE_GRANT_GAP) $display("FIGURE %s %0d", name, int'(value));
+          if (a inside {FIGURE_LATENCY, FIGURE_GRANT_GAP, FIGURE_REFILL_POP_GAP})
+            $display("FIGURE %s %0d", name, int'(value));
           else $display("FIGURE %s %0.1f", name, value);
 
           // a missed limit fails the run at its end, so that the checks after it still run
@@ -1806,6 +1825,35 @@ module egress_scheduler_tb;
             previous = grant_log_step[egress][k];
             index++;
           end
+        end
+        OP_SHARE_OF_MAX_MIN: begin
+          int egress = a[3:0];
+          int column = a[15:8];
+          real share = 100.0 * real'(grants_window[egress][column]) / real'(b);
+          $display("egress %0d granted %0d TLPs of ingress %0d, %0.1f%% of the %0d at its max-min share", egress,
+                   grants_window[egress][column], column - 1, share, b);
+          if (!max_min_seen || share < max_min_worst) max_min_worst = share;
+          max_min_seen = 1'b1;
+        end
+        OP_POP_GAP: begin
+          int egress = a[3:0];
+          int column = a[15:8];
+          int index = 0;
+          int previous = -1;
+          int longest = -1;
+          for (int k = 0; k < grant_log_size[egress]; k++) begin
+            if (grant_log_ingress[egress][k] != column - 1) continue;
+            if (index > int'(b) && grant_log_step[egress][k] - previous > longest)
+              longest = grant_log_step[egress][k] - previous;
+            previous = grant_log_step[egress][k];
+            index++;
+          end
+          if (longest < 0) fail($sformatf("egress %0d granted ingress %0d no more than %0d times", egress,
+                                          column - 1, int'(b) + 1));
+          $display("egress %0d: grants %0d and later of ingress %0d come at most %0d cycles apart", egress,
+                   int'(b) + 1, column - 1, longest);
+          if (longest > pop_gap_longest) pop_gap_longest = longest;
+          pop_gap_seen = 1'b1;
         end
         OP_READ_LATER, OP_WRITE_LATER: begin
           if (queued_size >= ACCESS_QUEUE) fail("register access queue overflow in the bench");
