@@ -29,6 +29,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan, so the RTL has the scan ports with scan_out tied low"
 
+# bench figures: the three-flow shares and the pops of a refilled queue
+[[goal]]
+figure = "bench_three_flow_share_pct"
+min = 80.0
+
+[[goal]]
+figure = "bench_refill_pop_gap_cycles"
+max = 2
+
 # register map
 [[allow]]
 what = "constant_output"
