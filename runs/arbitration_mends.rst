@@ -77,7 +77,11 @@ Checks restored
 
 The three-flow case is held again to 80% of each flow's max-min share, and
 its refill queues to back-to-back pops from the second pop on. Both miss on
-the RTL of 83fe889 and of a271ae7 alike, and stand in ``signoff/pending``:
+the RTL of 83fe889 and of a271ae7 alike. A failing run stops the sign-off
+command's coverage and mutants checks and drops that run's figures, so both
+are measured as bench figures (``three_flow_share_pct``,
+``refill_pop_gap_cycles``) held by goals of the sign-off configuration, as
+the line rate is, and their misses stand in ``signoff/pending``:
 
 - Over 600 matches ingress 6 to egress 2 is granted 228 times (76%),
   ingress 7 to egress 2 231 times (77%) and ingress 6 to egress 3 294 times
@@ -88,8 +92,9 @@ the RTL of 83fe889 and of a271ae7 alike, and stand in ``signoff/pending``:
   the competing egress's grant, and the declined egress then masks that
   ingress for one match.
 
-A check that misses now prints its line and fails the run at its end, so
-the checks after it in the same run still run.
+The runs keep their own checks at the bounds of the match-level model, and a
+check that misses prints its line and fails the run at its end, so the
+checks after it in the same run still run.
 
 Figures after the mends
 -----------------------
