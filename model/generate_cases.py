@@ -24,7 +24,7 @@ OPS = {name: code for code, name in enumerate([
     "expect_ready", "wait_grant", "reg_align", "expect_gap", "wait_reg", "update_probe", "probe_window",
     "parity", "slot_delay", "gap_begin", "gap_pair", "gap_end", "access_parity", "reg_reset_idle", "expect_order",
     "read_later", "write_later", "reg_settle", "flood", "accept_wait", "run_begin", "run_end",
-    "share_of_max_min", "pop_gap",
+    "share_of_max_min", "pop_gap", "expect_sequence",
 ])}
 
 FIGURE_LINE_RATE = 0
@@ -436,6 +436,7 @@ def fairness():
 def credit_stall():
     program = Program("credit_stall")
     program.op("timeout", 40000)
+    grants_at_close_tags(program)
     accept_by_lag(program)
     accept_by_unit_lag(program)
     ordering_numbers(program)
@@ -466,6 +467,50 @@ def credit_stall():
     resume_at_virtual_time(program)
     program.finish()
     return program
+
+
+def grants_at_close_tags(program):
+    # Two pairs at each egress, from ingresses e mod 6 and e mod 6 + 6, start at equal tags and take 36- and
+    # 35-credit TLPs at weight 1. Their tags then stay within a few units of each other and of the virtual
+    # time, and the lower one changes hands in most matches, so each egress must grant them in exactly the
+    # reference model's order. Each half of the egresses runs alone, so that no ingress has two grants to
+    # choose from. The run starts here, where every tag is at the virtual time and every grant pointer at
+    # ingress 0, and the egresses are disabled at the end, so that the next enable restarts every tag.
+    program.label("grants between two pairs a few tag units apart, every egress")
+    weights = [[program.block.weight(egress, ingress) for ingress in range(PORTS)] for egress in range(PORTS)]
+    if any(weight != 1 for row in weights for weight in row):
+        raise ValueError("the close tags need weight 1 on every pair")
+    scheduler = Scheduler(weights, TAG_WIDTH)
+    sizes = (35, 34)
+    count = 4
+    program.enable(ALL)
+    program.op("readout", ALL, 1, 3)
+    half = PORTS // 2
+    for egresses in (range(half), range(half, PORTS)):
+        pairs = {egress: (egress % half, egress % half + half) for egress in egresses}
+        for egress, ingresses in pairs.items():
+            for ingress, size in zip(ingresses, sizes):
+                program.push(ingress, egress, POSTED, size, count)
+        program.op("wait", 12)
+        program.op("count_begin")
+        for egress in egresses:
+            program.update(egress, POSTED, 2 * count, count * sum(sizes), together=egress != egresses[-1])
+        program.op("wait_idle", 400)
+
+        left = {(ingress, egress): count for egress, ingresses in pairs.items() for ingress in ingresses}
+        order = {egress: [] for egress in egresses}
+        while left:
+            for ingress, egress in scheduler.match({key: sizes[pairs[key[1]].index(key[0])] for key in left}):
+                order[egress].append(ingress)
+                left[(ingress, egress)] -= 1
+                if left[(ingress, egress)] == 0:
+                    del left[(ingress, egress)]
+        for egress, sequence in order.items():
+            if len(sequence) > 16:
+                raise ValueError("a grant sequence holds at most 16 grants")
+            packed = sum(ingress << (4 * index) for index, ingress in enumerate(sequence))
+            program.op("expect_sequence", egress | (len(sequence) << 8), packed, packed >> 32)
+    program.enable(0)
 
 
 def resume_bound(weights, egress, ahead, ahead_size, resumed, resumed_size):

@@ -85,6 +85,7 @@ module egress_scheduler_tb;
   localparam int OP_RUN_END = 55;
   localparam int OP_SHARE_OF_MAX_MIN = 56;
   localparam int OP_POP_GAP = 57;
+  localparam int OP_EXPECT_SEQUENCE = 58;
 
   // figures
   localparam int FIGURE_LINE_RATE = 0;
@@ -1854,6 +1855,20 @@ module egress_scheduler_tb;
                    int'(b) + 1, column - 1, longest);
           if (longest > pop_gap_longest) pop_gap_longest = longest;
           pop_gap_seen = 1'b1;
+        end
+        OP_EXPECT_SEQUENCE: begin
+          int egress = a[3:0];
+          int count = a[15:8];
+          logic [63:0] expected = {c, b};
+          if (grant_log_size[egress] != count)
+            miss($sformatf("egress %0d granted %0d TLPs, expected a sequence of %0d", egress,
+                           grant_log_size[egress], count));
+          else for (int k = 0; k < count; k++)
+            if (grant_log_ingress[egress][k] != int'(expected[4*k +: 4])) begin
+              miss($sformatf("egress %0d: grant %0d went to ingress %0d, expected ingress %0d", egress, k,
+                             grant_log_ingress[egress][k], expected[4*k +: 4]));
+              break;
+            end
         end
         OP_READ_LATER, OP_WRITE_LATER: begin
           if (queued_size >= ACCESS_QUEUE) fail("register access queue overflow in the bench");
