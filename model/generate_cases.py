@@ -52,6 +52,8 @@ FULL_LOAD_SEED = 143
 FULL_LOAD_CYCLES = 1000
 # the link layer takes a returned slot back one cycle later than in the other runs
 FULL_LOAD_SLOT_DELAY = 2
+# cycles between pops of a refilled queue when its ingress takes the competing egress's grant first
+REFILL_GAP_HELD = 6
 # matches in which a backlogged egress below its limit must have a grant accepted
 ACCEPT_WAIT_BOUND = 64
 
@@ -392,10 +394,13 @@ def refill_from_write_buffer(program):
         program.op("expect_grants", column, 4, EXACT)
         program.op("expect_grants", other | ((ingress + 1) << 8), 1, EXACT)
         program.op("pop_gap", column, 1)
+        program.op("expect_gap", column, 0, REFILL_GAP_HELD)
+        program.op("expect_gap", column, 2, 2)
     program.op("wait_idle", 400)
 
     # Back-to-back pops from the second on are a goal on this figure rather than a check, so that a miss
-    # leaves the run's later checks and its latency figure standing.
+    # leaves the run's later checks and its latency figure standing. The checks above fail the run on a
+    # longer gap than the matcher now leaves, 6 cycles, or 2 before the fourth pop.
     program.op("figure", FIGURE_REFILL_POP_GAP, 0, 0)
 
 
