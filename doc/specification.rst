@@ -830,7 +830,7 @@ join two flops of one clock net and need no hold buffer. The synchronizer and
 local reset stage flops stay out of the chains.
 
 The testbench's twelve runs are judged by sign-off's bench, coverage and
-mutant checks. Two mutants of the last mutant run survive, and both leave
+mutant checks. Three mutants of the last mutant run survive, and each leaves
 every port unchanged:
 
 .. list-table::
@@ -853,8 +853,15 @@ every port unchanged:
        relative to it (new entries go to pointer plus count), so an empty
        queue with its pointer at any value behaves as one that has taken
        and granted that many descriptors.
+   * - the match phase stuck at 0 in the load of ``refill_pending`` of
+       ingress port 3
+     - The register then also loads in the other phase, but the refill that
+       it selects reaches the matcher only with ``refill_valid``, which is
+       high only in the phase where both forms load the same value.
 
-Neither was proved equivalent by a tool. The first does not rest on the
+The third was proved to leave ``refill_valid`` and the refilled entry
+unchanged, by a property check outside the repository. The first two were
+not proved equivalent by a tool. The first does not rest on the
 ratio of the two clock periods. A simulation of a disable with the egress
 idle and with its accepts in flight gave the same register port trace with
 and without the fault. The second was run as a directed case with the pointer moved by one,

@@ -51,8 +51,8 @@ run in `runs/runs.rst`.
 | Resume at the virtual time | no saved-up service after idle or a credit stall | at most 256 grants in a row to a resumed pair beside 257-credit TLPs, against 264 | bench `test=credit_stall` |
 | Back-to-back pops after a refill | every two cycles from the second pop | 6 cycles between the second and third pop in 4 of 24 queues beside a competing egress | bench `test=latency`, goal on `refill_pop_gap_cycles`, **open** |
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 76.5% (220 posted TLPs per ingress, seed 11, 200 matches) / 46.3% (ingress 0 at weight 16 with 260 TLPs, the others 160 random, 200 matches) | bench `test=matching` |
-| Coverage | 90% of lines and branches | 99.8% / 99.2% (c603775, and 864 of 866 lines and 356 of 359 branches on 6d61726) | the figures from the test command on c603775 and 6d61726; its coverage check passes again on 37d1cb8 and in route-7 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the two survivors change no port, see the specification) | test command on 37d1cb8 and on 6d61726 (same two survivors), sign-off mutants in route-7 |
+| Coverage | 90% of lines and branches | 99.8% / 99.2% (868 of 870 lines, 358 of 361 branches on a271ae7) | test command; sign-off coverage in route-7 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 on a271ae7 (the three survivors change no port, see the specification); 29 of 30, 19 of 20 on 6d61726 | test command, sign-off mutants in route-7 |
 | Cells | about 50,000 | 163,133 after synthesis and 192,559 after placement for 6d61726, 148,880 logic cells in sign-off's size check against its 150,000 (refill-2); 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs refill-2, readback-2, rb-2, route-7 |
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for c603775, 25550ce, 3e43612 and 56b34f6 | runs readback-2, weights-1, route-6, loops-1 floorplan |
 | Utilization at start | 46% | 45.72% of the L's core (refill-2), 45.61% (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs refill-2, readback-2, route-6, route-7 |
@@ -204,10 +204,14 @@ Open:
 - the hot load's descriptor supply is sized from the one-round reference
   model with 8% to spare, so that load stops being backlogged for a matcher
   faster than the model, and its figure cannot then show the difference
-- two surviving mutants (29 of 30 and 19 of 20 caught, the check passes):
-  the dispatch's drain count and an ingress queue's read pointer reset, each
-  of which changes nothing at the ports (the specification's Test section
-  gives the reasons). A third, bit 3 of the weight of one pair stuck at 0
+- three surviving mutants (29 of 30 and 18 of 20 caught, the check passes):
+  the dispatch's drain count, an ingress queue's read pointer reset and the
+  phase of one ingress queue's refill register, each of which changes nothing
+  at the ports (the specification's Test section gives the reasons). The
+  comparator mutant of one egress's least-tag select that survived the first
+  run after the mends is caught by a credit stall case of two pairs a few tag
+  units apart at every egress, which covers 12 of the 66 pairs of an egress.
+  An earlier one, bit 3 of the weight of one pair stuck at 0
   (ci-9, on 25550ce), survived because half of the pairs had their shares
   checked only at the reset weight. The fairness run now shares every pair
   at weight 16 with another pair at weight 16 for 450 matches, so bit 0, 1,
