@@ -92,7 +92,9 @@ the line rate is, and their misses stand in ``signoff/pending``:
   the competing egress's grant, and the declined egress then masks that
   ingress for one match.
 
-The runs keep their own checks at the bounds of the match-level model, and a
+The runs keep their own checks at the bounds of the match-level model, and
+the refill queues fail their run on any gap over the 6 cycles that the RTL
+gives now. A
 check that misses prints its line and fails the run at its end, so the
 checks after it in the same run still run.
 
@@ -142,8 +144,12 @@ and the bench's hot-ingress line rate from 58.8% to 57.9%.
 Not run and weaknesses
 ----------------------
 
-- Gate-level simulation of the new cases was not run. Coverage and mutants
-  are in the run table's ci row for the commit that landed them.
+- Gate-level simulation of the new cases was not run. The test command on
+  the mended RTL passes bench, coverage (868 of 870 lines, 358 of 361
+  branches) and mutants (29 of 30, 18 of 20). Its first run after the
+  change left a comparator mutant of egress 8's least-tag select alive,
+  which a credit stall case of two pairs a few tag units apart at every
+  egress now catches, for 12 of the 66 pairs of an egress.
 - The reference model still orders two declined egresses by lag. With its
   option of a pointer that steps every match, the mended order starves six
   flows of the hot ingress, so the model was left as it was, and the cases
