@@ -82,3 +82,38 @@ extra iterations at 4 threads, was started to see whether it converges.
 Not done: buffering those nets so that their branches to the slices south
 of the notch leave from the south, and the global route stage itself on a
 placement at the new densities.
+
+Probes on mend-1
+----------------
+
+Run mend-1 (RTL of e14db55 with the constraints of 6151606, this folder's
+flow) was probed before its detailed placement. The first pattern route of
+its legalized global placement, before any repair and with ``clk`` routed as
+one signal net, already overflows 132,063 times at 57.7% of the routing
+resources, so the corner's demand does not come from the repair buffers::
+
+   Layer    Resource    Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2         853403    538080     63.05%       16 /  1 / 19016
+   M3        1375170    947925     68.93%        1 / 36 / 48466
+   M4        1247077    786776     63.09%       21 /  1 / 18757
+   M5        1382888    805021     58.21%        2 / 11 / 19061
+   M6        1150556    556841     48.40%       14 /  1 / 16471
+   M7        1096007    465560     42.48%        1 /  8 / 10292
+   Total     7105101   4100203     57.71%       55 / 58 / 132063
+
+Summed in 26 um squares of the congestion report, about a third of the
+overflow lies inside the notch (x and y from 156 to 208 um) and most of the
+rest in the squares on either side of the inner corner::
+
+   y \ x (um)   78    104    130    156    182
+   182         114    158    757   3752   1079
+   156        1272   1856   6524  15917   4267
+   130        2067   4961   8073   4686   1473
+   104         190   1904   1767    293    184
+
+At that placement 2,110 nets have pins both in the arm west of the notch and
+in the arm south of it, so every one of them turns the corner or is drawn
+across the notch by the pattern route. The full global route of the
+repaired placement (``4_3_repair_design.odb``, 31,406 repair buffers), with
+every clock net left out and 50 extra iterations allowed at 4 threads, had
+started its 12th extra iteration after 53 minutes and was stopped.

@@ -617,6 +617,18 @@ reached.
      - \-
      - \-
      - \-
+   * - ci-22
+     - bc60595 (arbitration and register strobe mends, scan_en timed in
+       shift, reset path check in CI)
+     - CI on a fresh clone in 41 minutes, beside a detailed placement: all
+       seven steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -654,3 +666,5 @@ Records
    route_congestion
    shift_hold
    sram_bridges
+   arbitration_mends
+   reset_strobe_and_scan_enable

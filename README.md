@@ -195,10 +195,10 @@ Open:
   scratch, since its repairs had left 30 trunk nets of rb-2 with guides off
   M6 and M7 (`runs/trunk_layers.rst`). Neither change has been run under
   make to a routed block yet
-- line rate with every pair backlogged (52.2% with one hot ingress, 69.0%
-  under uniform random destinations): one grant-accept round per match is not
-  enough (`signoff/pending`). A second round overlapped with the next match,
-  kept on the `line-rate` branch and not merged, reached 66.3% and 95.8% with
+- line rate with every pair backlogged (53.6% with one hot ingress, 70.7%
+  under uniform random destinations, on a271ae7): one grant-accept round per
+  match is not enough (`signoff/pending`). A second round overlapped with the
+  next match, tried on a branch of 6d61726 and not merged, reached 66.3% and 95.8% with
   every bench run passing, and 87.3% on the hot load once the reference model
   made two rounds too; its new paths are untimed (`runs/second_round.rst`)
 - the hot load's descriptor supply is sized from the one-round reference
@@ -218,9 +218,8 @@ Open:
   2 or 3 stuck at 0 moves a pair's grants by at least 7, 14, 32 or 74
   against the slack of 3, and a scratch copy with bit 0 or bit 1 of one
   pair held at 0 fails it (`runs/bench_time.rst`)
-- the twelve bench runs took 49 s in the test command at four jobs beside
-  the coverage build (45 to 53 s for the parent commit on the same shared
-  machine), over the bench's budget of 40 s. A register access takes 63
+- the twelve bench runs take 51 to 55 s in the test command on a271ae7 (49 s
+  on 6d61726), over the bench's budget of 40 s. A register access takes 63
   core cycles, and register accesses made 82,627 of the 126,362 cycles of
   the runs. The fairness run now queues its weight writes behind traffic,
   which took the runs to 117,609 cycles with every check and figure kept.
@@ -249,9 +248,11 @@ Open:
   route with repairs 82 min (rb-2: 63 and 90 min); the whole sign-off run on route-7 took 5 h
   5 min at 8 jobs, mostly the two constraint audits of the slow corner (about
   an hour each, one thread) and the routing check
-- CI takes 14 to 35 minutes beside flow runs (fresh clones, all steps
-  passing; ci-12 on b04b1fd and ci-13 on 82c34fe in 14 minutes each beside one flow run, ci-14 on 2bc8003 in 16 minutes beside a placement and ci-15 on f72be0e in 17 minutes beside a clock tree, ci-16 on 77ced5c in 14 minutes beside a clock tree and a global route, ci-17 on 0ac1d04 in 18 minutes, ci-20 on 475969a in 13 minutes beside a clock tree, a placement and a probe, ci-21 on f3f4800 in 15 minutes, ci-11
-  in 26 minutes beside three runs), against the aim of 20
+- CI takes 13 to 41 minutes beside flow runs (fresh clones, all steps
+  passing): ci-20 on 475969a in 13 minutes beside a clock tree, a placement
+  and a probe, ci-21 on f3f4800 in 15 minutes, and ci-22 on bc60595, with
+  the reset path check added beside the test command, in 41 minutes beside a
+  detailed placement, against the aim of 20 (`runs/runs.rst`)
 
 ## Use
 
