@@ -86,8 +86,8 @@ placement at the new densities.
 Probes on mend-1
 ----------------
 
-Run mend-1 (RTL of e14db55 with the constraints of 6151606, this folder's
-flow) was probed before its detailed placement. The first pattern route of
+Run mend-1 (RTL of e14db55 with the flow and constraints of 6151606) was
+probed before its detailed placement. The first pattern route of
 its legalized global placement, before any repair and with ``clk`` routed as
 one signal net, already overflows 132,063 times at 57.7% of the routing
 resources, so the corner's demand does not come from the repair buffers::
