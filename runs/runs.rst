@@ -620,7 +620,7 @@ reached.
    * - mend-1
      - e14db55 (a271ae7 moves one declaration), flow and constraints of
        6151606, 8 threads
-     - synthesis 163,704 cells (24,900 um2); electrical repair inserted
+     - synthesis 163,704 cells (24,866.7 um2); electrical repair inserted
        31,406 buffers in 13,457 nets in 2 h; detailed placement still
        running at this commit
      - \-
@@ -629,7 +629,7 @@ reached.
      - \-
      - \-
      - 163,704
-     - 24,900
+     - 24,867
    * - ci-22
      - bc60595 (arbitration and register strobe mends, scan_en timed in
        shift, reset path check in CI)
