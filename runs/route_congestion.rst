@@ -117,3 +117,21 @@ across the notch by the pattern route. The full global route of the
 repaired placement (``4_3_repair_design.odb``, 31,406 repair buffers), with
 every clock net left out and 50 extra iterations allowed at 4 threads, had
 started its 12th extra iteration after 53 minutes and was stopped.
+
+The 2,110 nets were traced through their logic, up to eight gates each way,
+to the registers that drive them and that they reach. The largest group by
+far, 638 nets, runs from the ingress queues' head-load registers to the
+queue summaries in the egress slices. Each ingress broadcasts its load
+message to the summaries of its 24 queues, two in every slice, so the
+message of an ingress in the north reaches the slices south of the notch,
+and that of an ingress in the south reaches egresses 0 to 2 in the arm west
+of the notch. The Steiner tree of such a net joins the south slices to the
+nearest point of its tree, in the north slices beside the corner. The rest
+are mostly the grant and accept traffic between the slices and the accept
+logic of each ingress (about 400 nets), the grant descriptors to the
+``gnt_desc`` registers of egresses 3 to 5 (68) and the credit writes.
+
+Not done: giving each ingress a second copy of its head-load register for
+the slices south of the notch, so that no load net has pins in both arms,
+and judging it at global route. That is an RTL change, and the flow must
+then run again from synthesis.
