@@ -126,10 +126,11 @@ message to the summaries of its 24 queues, two in every slice, so the
 message of an ingress in the north reaches the slices south of the notch,
 and that of an ingress in the south reaches egresses 0 to 2 in the arm west
 of the notch. The Steiner tree of such a net joins the south slices to the
-nearest point of its tree, in the north slices beside the corner. The rest
-are mostly the grant and accept traffic between the slices and the accept
-logic of each ingress (about 400 nets), the grant descriptors to the
-``gnt_desc`` registers of egresses 3 to 5 (68) and the credit writes.
+nearest point of its tree, in the north slices beside the corner. Among the
+rest the larger groups are the grant and accept traffic between the slices
+and the accept logic of each ingress (118, 79, 66, 42 and smaller groups),
+the grant descriptors into the ``gnt_desc`` registers (68) and the credit
+writes.
 
 Not done: giving each ingress a second copy of its head-load register for
 the slices south of the notch, so that no load net has pins in both arms,
