@@ -53,7 +53,7 @@ run in `runs/runs.rst`.
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 76.5% (220 posted TLPs per ingress, seed 11, 200 matches) / 46.3% (ingress 0 at weight 16 with 260 TLPs, the others 160 random, 200 matches) | bench `test=matching` |
 | Coverage | 90% of lines and branches | 99.8% / 99.2% (868 of 870 lines, 358 of 361 branches on a271ae7) | test command; sign-off coverage in route-7 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 on a271ae7 (the three survivors change no port, see the specification); 29 of 30, 19 of 20 on 6d61726 | test command, sign-off mutants in route-7 |
-| Cells | about 50,000 | 163,133 after synthesis and 192,559 after placement for 6d61726, 148,880 logic cells in sign-off's size check against its 150,000 (refill-2); 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs refill-2, readback-2, rb-2, route-7 |
+| Cells | about 50,000 | 163,704 after synthesis for e14db55 (mend-1); 163,133 after synthesis and 192,559 after placement for 6d61726, 148,880 logic cells in sign-off's size check against its 150,000 (refill-2); 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs mend-1, refill-2, readback-2, rb-2, route-7 |
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for c603775, 25550ce, 3e43612 and 56b34f6 | runs readback-2, weights-1, route-6, loops-1 floorplan |
 | Utilization at start | 46% | 45.72% of the L's core (refill-2), 45.61% (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs refill-2, readback-2, route-6, route-7 |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
@@ -63,7 +63,7 @@ run in `runs/runs.rst`.
 | Clock trunks | M6 and M7 only | 401 trunk nets with 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes on M2 to M5 off every pin outline after detailed routing: the trunk report fails | `make trunk-report` on route-7 |
 | Clock transition | at most 60 ps | 47.6 ps after the clock tree stages of slvt-1, slvt-2 and slvt-4 (placement parasitics, every clock pin of both clocks); 109.5 ps in tree-1, before every clock gate was placed beside its registers; 112.2 ps in route-7 before the tree changes of 76b2417 | runs slvt-1, slvt-2, slvt-4, tree-1, route-7 |
 | Clock arrival at port registers | within 5% of the period (55.6 ps) of the mean | 86.7 ps at SS, 107 of 1,992 port registers over | sign-off clocks on route-7, **open** |
-| Clock domain crossings | every crossing has a listed scheme | 11 of 11 on the floorplan of mend-1 (RTL a271ae7), each reset entry naming its destinations; 7 of 7 on the routed block of route-7 | sign-off crossings, `--only crossings` on mend-1, route-7 |
+| Clock domain crossings | every crossing has a listed scheme | 11 of 11 on the floorplan of mend-1 (RTL e14db55, the logic of a271ae7), each reset entry naming its destinations; 7 of 7 on the routed block of route-7 | sign-off crossings, `--only crossings` on mend-1, route-7 |
 | Reset paths | a reset's assertion reaches other flops only through a register | none of 11,931 flop inputs that a reset reaches is left uncleared (RTL a271ae7); the register access strobe of 83fe889 gives 854 | `make own-check-reset-paths`, CI; sign-off's crossing check does not judge reset-domain crossings |
 | `scan_en` in shift | timed at 100 MHz | setup +5.1 ns, hold +456.5 ps on mend-1's scan-stitched placement (ideal clocks) | `runs/reset_strobe_and_scan_enable.rst` |
 | Equivalence | final netlist equals synthesis and RTL | equiv 6 of 6, rtl 6 of 6 | sign-off on the routed block (route-7) |
