@@ -132,7 +132,20 @@ and the accept logic of each ingress (118, 79, 66, 42 and smaller groups),
 the grant descriptors into the ``gnt_desc`` registers (68) and the credit
 writes.
 
-Not done: giving each ingress a second copy of its head-load register for
-the slices south of the notch, so that no load net has pins in both arms,
-and judging it at global route. That is an RTL change, and the flow must
-then run again from synthesis.
+A probe then split every net driven from west of x = 100 um with loads in
+both arms (1,917 nets, 5,215 loads moved) into one net for each arm, with
+a buffer for the far arm at the median of its loads and at least 30 um west
+of the notch, as a second copy of the driving register would. Its first
+pattern route overflows 135,656 times, against 132,063, and the notch
+square still holds 15,315. The broadcasts from the west are therefore not
+what crowds the corner. Of the 680 nets that overflow inside the notch, 578
+were found in the database; 237 are driven from the arm west of the notch
+(east of x = 100 um, where the slices of egresses 0 to 2 lie) with loads
+there and south-east of the notch, and 204 the other way round. They are the
+grant and accept traffic between the slices of egresses 0 to 2 and those of
+egresses 6 to 11, which the tiling puts on either side of the corner.
+
+Not done: tiling all twelve slices south of the notch, which keeps that
+traffic on one side of the corner but puts about 3,500 um2 more cells into
+the centre of the L, whose density was the cause of route-4's detours; and
+the full global route of the current flow on any such placement.
