@@ -145,7 +145,15 @@ there and south-east of the notch, and 204 the other way round. They are the
 grant and accept traffic between the slices of egresses 0 to 2 and those of
 egresses 6 to 11, which the tiling puts on either side of the corner.
 
-Not done: tiling all twelve slices south of the notch, which keeps that
-traffic on one side of the corner but puts about 3,500 um2 more cells into
-the centre of the L, whose density was the cause of route-4's detours; and
-the full global route of the current flow on any such placement.
+A third probe tiled all twelve slices south of the notch, four columns of
+three from x = 75 um, and placed globally from mend-1's power grid. The
+regions then fill the south arm with almost no channel between them, so the
+accept logic went to the arm west of the notch. The nets with pins in both
+arms stay at 2,093 (now led by the grant descriptors to the pins of
+egresses 0 to 5 and by the slices' traffic to the accept logic), cell
+density in the south rises to 55 to 63%, and the first pattern route
+overflows 335,759 times, so that tiling was not adopted.
+
+Not done: a tiling that keeps the slices and the accept logic on one side
+of the corner with channels between the regions, and the full global route
+of the current flow on any placement.
