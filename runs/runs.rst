@@ -620,16 +620,17 @@ reached.
    * - mend-1
      - e14db55 (a271ae7 moves one declaration), flow and constraints of
        6151606, 8 threads
-     - synthesis 163,704 cells (24,866.7 um2); electrical repair inserted
-       31,406 buffers in 13,457 nets in 2 h; detailed placement still
-       running at this commit
+     - detailed placement (electrical repair 2 h, detailed placement with its
+       setup repairs and SLVT swaps 3 h 2 min); a probe's first pattern route
+       on its legalized global placement: 132,063 overflow; clock tree
+       started
+     - +0.001
+     - 0.0
+     - -0.017
      - \-
      - \-
-     - \-
-     - \-
-     - \-
-     - 163,704
-     - 24,867
+     - 198,469
+     - 28,962
    * - ci-22
      - bc60595 (arbitration and register strobe mends, scan_en timed in
        shift, reset path check in CI)

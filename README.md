@@ -30,8 +30,9 @@ placement met setup (+1.1 ps, slvt-4) and its clock tree missed by 72.6 ps
 (vt5). Its global route does not converge: nets between the two arms of the
 L meet at the notch's inner corner (`runs/route_congestion.rst`), so no
 placement of the current flow has been routed and the whole sign-off run has
-not been made on the current RTL. Run mend-1 takes a271ae7 through the
-current flow (`runs/runs.rst`). Line rate under backlogged loads is short of
+not been made on the current RTL. Run mend-1 took the logic of a271ae7
+through the current flow to a placement that meets setup by 0.7 ps with
+SLVT at 27.9% (`runs/runs.rst`), and its clock tree was started. Line rate under backlogged loads is short of
 its target, and two bench figures miss their goals (`signoff/pending`).
 
 ## Targets
@@ -42,7 +43,7 @@ run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | after the clock tree -72.6 ps, TNS -1.7 ns, with the scan chains walked by clock net and the scan ports bounded without latency in func (vt5; -71.3 ps on 179 endpoints with the SRAMs also clocked early, vt6); after placement at a density of 0.52, +1.4 ps, TNS 0 (p52); global-route parasitics of slvt-4's tree before repair, in a probe: -105.4 ps, TNS -17.2 ns (route-8); after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps on a scan output, -87.3 ps between core registers, TNS -38.4 ns (slvt-4); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs vt5, vt6, p52, route-8, slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | after placement +0.7 ps, TNS 0 on the logic of a271ae7 (mend-1); after the clock tree -72.6 ps, TNS -1.7 ns, with the scan chains walked by clock net and the scan ports bounded without latency in func (vt5; -71.3 ps on 179 endpoints with the SRAMs also clocked early, vt6); after placement at a density of 0.52, +1.4 ps, TNS 0 (p52); global-route parasitics of slvt-4's tree before repair, in a probe: -105.4 ps, TNS -17.2 ns (route-8); after placement +1.1 ps, TNS 0 on RTL 6d61726 with the SLVT swap and the failing paths buffered again (slvt-4; -58.2 ps with the swap alone, slvt-2); after the clock tree -212.3 ps on a scan output, -87.3 ps between core registers, TNS -38.4 ns (slvt-4); before the swap, after placement -161.5 ps, TNS -231.9 ns on RTL 6d61726 (refill-2; -171.7 ps and -338.1 ns for c603775 with the same repair, main-2); sign-off on the routed block: setup -278.9 ps at SS, 4,214 of 54,532 endpoints missing (route-7, RTL 3e43612); at global route -246.4 ps, TNS -590.1 ns on RTL c603775 (rb-2); after the clock tree -283.6 ps, TNS -851.8 ns (summary-a and main-1, slice regions); after placement -163.9 ps, TNS -329.1 ns with the queue summaries in the slice regions (summary-a, main-1), -275.2 ps without (readback-2), -436.2 ps with the weights in the slices (25550ce, weights-1) | sign-off in route-7, runs mend-1, vt5, vt6, p52, route-8, slvt-4, slvt-2, refill-2, main-2, rb-2, summary-a, main-1, readback-2, weights-1 |
 | Hold | no violation at any corner | sign-off on the routed block: -31.5 ps at FF (229 endpoints), -24.8 ps at SS, with no repair after the clock tree's (route-7) | sign-off in route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 53.6%, the lowest of three loads: 12 phases of permutations, ingress i to egress i + phase, 100 TLPs per ingress, 109.8%; ingress 0 at weight 16 to every egress with all 144 pairs backlogged on their posted queues, 2,500 matches, 53.6%; 360 posted TLPs per ingress to random egresses (seed 1), 250 matches, 70.7%. With an ingress drawn at random at weight 16, both queues of every pair kept full and 50,000 cycles, the lowest egress over 16 seeds came to 52.5% (scratch run) | bench `test=workload`, sign-off goal, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
@@ -53,11 +54,11 @@ run in `runs/runs.rst`.
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 76.5% (220 posted TLPs per ingress, seed 11, 200 matches) / 46.3% (ingress 0 at weight 16 with 260 TLPs, the others 160 random, 200 matches) | bench `test=matching` |
 | Coverage | 90% of lines and branches | 99.8% / 99.2% (868 of 870 lines, 358 of 361 branches on a271ae7) | test command; sign-off coverage in route-7 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 on a271ae7 (the three survivors change no port, see the specification); 29 of 30, 19 of 20 on 6d61726 | test command, sign-off mutants in route-7 |
-| Cells | about 50,000 | 163,704 after synthesis for e14db55 (mend-1); 163,133 after synthesis and 192,559 after placement for 6d61726, 148,880 logic cells in sign-off's size check against its 150,000 (refill-2); 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs mend-1, refill-2, readback-2, rb-2, route-7 |
+| Cells | about 50,000 | 163,704 after synthesis and 198,469 after placement for e14db55 (mend-1); 163,133 after synthesis and 192,559 after placement for 6d61726, 148,880 logic cells in sign-off's size check against its 150,000 (refill-2); 162,377 after synthesis, 184,738 after placement and 200,711 after the global route's repairs (readback-2 and rb-2, RTL c603775); 195,070 in the routed block of 3e43612 (route-7); sign-off's size check passes at 147,824 logic cells | runs mend-1, refill-2, readback-2, rb-2, route-7 |
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less 103.68 um for c603775, 25550ce, 3e43612 and 56b34f6 | runs readback-2, weights-1, route-6, loops-1 floorplan |
 | Utilization at start | 46% | 45.72% of the L's core (refill-2), 45.61% (readback-2), 45.64% (weights-1); 57.1% in the routed block with the tree, repairs and hold buffers (route-7, fillers left out) | runs refill-2, readback-2, route-6, route-7 |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
-| SLVT share | at most 32% | 27.9% after placement, 26.1% after the clock tree (slvt-4); 5.3% in the routed block of route-7 | stage summaries of slvt-4, `make own-check-floorplan` on route-7 |
+| SLVT share | at most 32% | 27.9% after placement (mend-1 and slvt-4), 26.1% after the clock tree (slvt-4); 5.3% in the routed block of route-7 | stage summaries of mend-1 and slvt-4, `make own-check-floorplan` on route-7 |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 without overflow at global route; sign-off DRC fails with one router iteration (20 of 23 rule groups, 45,297 router markers) | run route-7, sign-off drc |
 | Static IR drop | 2% per rail | 33.2% on VSS (232 mV at the SRAM of ingress 9) and 9.5% on VDD, in the west of the SRAM field; estimated with the M8 mesh on the same database: 8.7% on VSS (60.7 mV, same SRAM) and 3.9% on VDD | sign-off ir on route-7, estimate in `runs/power_mesh.rst`, **open** |
 | Clock trunks | M6 and M7 only | 401 trunk nets with 7,135 um on M6 and 7,522 um on M7, but 12,810 trunk shapes on M2 to M5 off every pin outline after detailed routing: the trunk report fails | `make trunk-report` on route-7 |
