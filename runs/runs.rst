@@ -643,6 +643,17 @@ reached.
      - \-
      - \-
      - \-
+   * - ci-23
+     - 7fdc90b (run records and README after ci-22)
+     - CI on a fresh clone in 40 minutes, beside a detailed placement and
+       the start of a clock tree: all seven steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------

@@ -253,7 +253,8 @@ Open:
   passing): ci-20 on 475969a in 13 minutes beside a clock tree, a placement
   and a probe, ci-21 on f3f4800 in 15 minutes, and ci-22 on bc60595, with
   the reset path check added beside the test command, in 41 minutes beside a
-  detailed placement, against the aim of 20 (`runs/runs.rst`)
+  detailed placement (ci-23 on 7fdc90b in 40 minutes, synthesis alone taking
+  13 minutes), against the aim of 20 (`runs/runs.rst`)
 
 ## Use
 
