@@ -255,8 +255,8 @@ through it. Each was then run on the design as a directed test.
      - serious
      - Open. The line-rate target now covers every load, as the
        requirements do. Further grant-accept rounds overlapped with later
-       matches would be needed. The design reaches 52.2% and 69.0% of line
-       rate on the two loads.
+       matches would be needed. Over draws of the two loads the lowest egress
+       reaches 50.6% to 57.9% and 72.1% to 97.1% of line rate.
      - ``test=workload`` prints ``egress_line_rate_pct``, the lowest over
        the permutation, hot-ingress and uniform loads, and sign-off's goal
        of at least 100% fails on it

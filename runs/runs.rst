@@ -733,3 +733,4 @@ Records
    reset_strobe_and_scan_enable
    feed_points
    accept_order_and_share_bound
+   line_rate_draws

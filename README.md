@@ -39,7 +39,7 @@ route-7 the last routed block.
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS with aging | after the clock tree -136.4 ps, TNS -5.66 ns, after placement -76.2 ps, TNS -0.64 ns on 21 endpoints of the credit loop (open-1); with the slice regions +0.7 ps (mend-1), which do not route; after the clock tree -72.6 ps on the queue summaries' clock gate enables (vt5, RTL 6d61726); routed block at sign-off -278.9 ps (route-7, RTL 3e43612) | runs open-1, route-7 |
 | Hold | no violation at any corner | +7.3 ps at FF after the clock tree with its hold repair (open-1, placement parasitics); routed block of route-7 at sign-off: -31.5 ps at FF, without the global route's repairs and the ECO stage | runs open-1, route-7 |
-| Egress line rate, 128-byte TLPs | at least 100% | 53.6%, the lowest of three loads: permutations 109.8% (12 phases, 100 TLPs per ingress); ingress 0 at weight 16 to every egress with all 144 pairs backlogged, 2,500 matches, 53.6%; 360 posted TLPs per ingress to random egresses (seed 1), 250 matches, 72.9% | bench `test=workload`, **open** |
+| Egress line rate, 128-byte TLPs | at least 100% | 50.6%, the lowest over draws of three loads. Permutations: 109.8% (12 phases, 100 TLPs per ingress). Ingress 0 at weight 16 to every egress, weight 1 elsewhere: 53.6% with every ingress keeping its twelve posted queues backlogged with TLPs addressed to the egresses in turn, offered oldest first, over 2,500 matches; 50.6% to 57.9% over 30 draws with every ingress keeping all 24 queues full, each TLP offered to a queue drawn among those with a free slot, read-out one cycle after each grant, over 5,000 cycles. Uniform: 360 posted TLPs per ingress, each to an egress drawn at random, the link layer offering the oldest TLP whose queue has a free slot, over 500 cycles: 72.1% to 97.1% over 40 draws (72.9% in the test command's draw) | bench `test=workload`; draws in `runs/line_rate_draws.rst`, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model; shares at egresses 0, 1 and 4 within 0.0034 of the weights, against bounds of 0.013 to 0.094 derived from the tag unit; three flows over 600 matches: 76%, 77% and 98% of the max-min share against the goal of 80% | bench `test=fairness`, **open** |
 | No egress refused for ever | every backlogged egress has a grant accepted again | longest wait 8 matches under full uniform load, against the bench's bound of 64 | bench `test=matching` |
@@ -104,8 +104,8 @@ Open, each in `signoff/pending` where sign-off judges it:
   specification takes each SRAM at 1.5 mW, which may misstate it
 - the trunk report and port register skew, not yet run on a routed block of
   the current tree
-- line rate with every pair backlogged (53.6% with one hot ingress, 72.9%
-  uniform): one grant-accept round per match is not enough. A second round
+- line rate with every pair backlogged (50.6% at the lowest over draws with
+  one hot ingress, 72.1% uniform): one grant-accept round per match is not enough. A second round
   overlapped with the next match was tried on a branch and not merged
   (`runs/second_round.rst`)
 - two bench goals: three-flow shares of 76%, 77% and 98% of the max-min
