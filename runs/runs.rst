@@ -692,6 +692,17 @@ reached.
      - \-
      - \-
      - \-
+   * - ci-26
+     - 9a7aa8a (line-rate figures over draws)
+     - CI on a fresh clone in 38 minutes, beside open-1's global route: all
+       seven steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
