@@ -53,7 +53,8 @@ foreach inst [$block getInsts] {
 # global route
 # Without -allow_congestion the router stops with an error on any overflow that remains, which fails the stage.
 file delete {*}[glob -nocomplain $reports/5_2_congestion*.rpt]
-global_route -congestion_report_file $reports/5_2_congestion.rpt -verbose
+global_route -congestion_iterations $::env(GLOBAL_ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_2_routed
 
@@ -71,6 +72,9 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # setup
   estimate_parasitics -global_routing
   swap_failing_to_slvt 0
+  # The swaps leave their nets' parasitics marked stale, and only a placement estimate clears that mark. The setup
+  # repair refuses to start on stale parasitics (EST-0104), so both estimates are made again.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   # Each pass re-times the whole block with global-route parasitics, about three minutes at this size, so the
   # number of passes is bounded.
@@ -97,7 +101,8 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # router follows. The repaired block is routed again from scratch, which holds every trunk net to the clock
   # layers, and only this route's congestion is counted below.
   file delete {*}[glob -nocomplain $reports/5_2_congestion*.rpt]
-  global_route -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion -verbose
+  global_route -congestion_iterations $::env(GLOBAL_ROUTE_CONGESTION_ITERATIONS) \
+    -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion -verbose
 }
 
 global_connect

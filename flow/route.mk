@@ -7,6 +7,9 @@ ANTENNA_ROUNDS ?= 3
 GLOBAL_ROUTE_REPAIR ?= 1
 GLOBAL_ROUTE_SETUP_ITERATIONS ?= 10
 GLOBAL_ROUTE_OVERFLOW_LIMIT ?= 50
+# Rip-up rounds before the router gives up a clock net's spacing rule where it still overflows. On open-1's tree
+# 15 rounds and one trunk net without its rule reached no overflow in 16 minutes, and the default 50 took 68.
+GLOBAL_ROUTE_CONGESTION_ITERATIONS ?= 15
 ECO_SETUP_ITERATIONS ?= 10
 # ECO_STAGE=0 finishes the detailed route as it stands, without the repair on extracted parasitics
 ECO_STAGE ?= 1
@@ -29,7 +32,7 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corn
   $(VIEWS_DIR)/$(DESIGN_TOP).func.$(corner).sdc $(VIEWS_DIR)/$(DESIGN_TOP).shift.$(corner).sdc)
 
 export SIGNAL_BOTTOM_LAYER ROUTE_LAYER_ADJUSTMENTS SRAM_PIN_ADJUSTMENTS HOLD_BUFFERS ANTENNA_ROUNDS ROUTE_ITERATIONS ROUTE_START
-export GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_SETUP_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT ECO_SETUP_ITERATIONS FINAL_SOURCE
+export GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_SETUP_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_CONGESTION_ITERATIONS ECO_SETUP_ITERATIONS FINAL_SOURCE
 export FILL_CELLS RCX_RULES VIEWS_DIR
 
 .PHONY: global-route detail-route detail-route-more eco final gds views hand-off feed-points
