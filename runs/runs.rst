@@ -672,14 +672,18 @@ reached.
        3 h 30 min); a probe's first pattern route: 558 overflows on its legal
        global placement, 1,196 on its trunk database; clock tree with its
        repairs (2 h 15 min at 8 threads): 5,995 hold buffers, clock
-       transition 56.8 ps, core clock latency spread 104.3 ps at SS
-     - -0.136
-     - -5.7
-     - +0.007
-     - 1,196 (pattern route)
+       transition 56.8 ps, core clock latency spread 104.3 ps at SS (-0.136,
+       TNS -5.7, hold +0.007); global route with its repairs on the flow of
+       b0c3ed4 (2 h 46 min at 8 threads; a first attempt stopped on
+       EST-0104): 2,628 slew, 97 setup and 3,186 hold buffers, one routing
+       cell one track over
+     - -0.112
+     - -13.1
+     - -0.015
+     - 0 (1 cell listed)
      - \-
-     - 197,587
-     - 28,547
+     - 203,406
+     - 29,290
    * - ci-25
      - 4d80de4 (reference model's accept order, derived share bound, routing
        in passes, new feed points)
@@ -745,3 +749,4 @@ Records
    feed_points
    accept_order_and_share_bound
    line_rate_draws
+   open_1_global_route

@@ -18,13 +18,14 @@ of 3e43612, `runs/route_7.rst`), whose whole sign-off run ended in
 `SIGNOFF FAIL`. The RTL has changed since, and the current RTL (a271ae7) has
 not been routed. Run open-1 takes its logic through the current flow
 (`runs/runs.rst`). Placed without the slice regions, its global route no
-longer crowds the notch's inner corner: the first pattern route of its
-clock trunk database overflows 1,196 times, where every placement with the
-regions overflowed over 100,000 times and never finished its global route
-(`runs/route_congestion.rst`). Its detailed placement misses setup by 76.2
-ps on 21 endpoints of the credit loop, and its clock tree stage ends at
--136.4 ps, TNS -5.66 ns, with hold met (+7.3 ps at FF); its global route is
-next. Line rate under backlogged loads is short of its
+longer crowds the notch's inner corner: its global route with repairs ends
+with one routing cell one track over, where every placement with the regions
+overflowed over 100,000 times in a first pattern route and never finished
+its global route (`runs/route_congestion.rst`,
+`runs/open_1_global_route.rst`). After that stage's repairs, setup misses by
+112.4 ps (TNS -13.1 ns) on the queue summaries' clock gate enables and the
+credit loop, and hold by 15.4 ps at FF, on global-route parasitics. Its
+detailed route, in passes, is next. Line rate under backlogged loads is short of its
 target, and two bench figures miss their goals. Every miss stands in
 `signoff/pending` with its figure.
 
@@ -37,8 +38,8 @@ route-7 the last routed block.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | after the clock tree -136.4 ps, TNS -5.66 ns, after placement -76.2 ps, TNS -0.64 ns on 21 endpoints of the credit loop (open-1); with the slice regions +0.7 ps (mend-1), which do not route; after the clock tree -72.6 ps on the queue summaries' clock gate enables (vt5, RTL 6d61726); routed block at sign-off -278.9 ps (route-7, RTL 3e43612) | runs open-1, route-7 |
-| Hold | no violation at any corner | +7.3 ps at FF after the clock tree with its hold repair (open-1, placement parasitics); routed block of route-7 at sign-off: -31.5 ps at FF, without the global route's repairs and the ECO stage | runs open-1, route-7 |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | after global route and its repairs -112.4 ps, TNS -13.1 ns, on the summaries' clock gate enables and the credit loop; after the clock tree -136.4 ps, TNS -5.66 ns; after placement -76.2 ps, TNS -0.64 ns on 21 endpoints of the credit loop (open-1); with the slice regions +0.7 ps (mend-1), which do not route; after the clock tree -72.6 ps on the queue summaries' clock gate enables (vt5, RTL 6d61726); routed block at sign-off -278.9 ps (route-7, RTL 3e43612) | runs open-1, route-7 |
+| Hold | no violation at any corner | -15.4 ps at FF after global route and its 3,186 hold buffers (open-1, global-route parasitics); +7.3 ps after the clock tree with its hold repair (placement parasitics); routed block of route-7 at sign-off: -31.5 ps at FF, without the global route's repairs and the ECO stage | runs open-1, route-7 |
 | Egress line rate, 128-byte TLPs | at least 100% | 50.6%, the lowest over draws of three loads. Permutations: 109.8% (12 phases, 100 TLPs per ingress). Ingress 0 at weight 16 to every egress, weight 1 elsewhere: 53.6% with every ingress keeping its twelve posted queues backlogged with TLPs addressed to the egresses in turn, offered oldest first, over 2,500 matches; 50.6% to 57.9% over 30 draws with every ingress keeping all 24 queues full, each TLP offered to a queue drawn among those with a free slot, read-out one cycle after each grant, over 5,000 cycles. Uniform: 360 posted TLPs per ingress, each to an egress drawn at random, the link layer offering the oldest TLP whose queue has a free slot, over 500 cycles: 72.1% to 97.1% over 40 draws (72.9% in the test command's draw) | bench `test=workload`; draws in `runs/line_rate_draws.rst`, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model; shares at egresses 0, 1 and 4 within 0.0034 of the weights, against bounds of 0.013 to 0.094 derived from the tag unit; three flows over 600 matches: 76%, 77% and 98% of the max-min share against the goal of 80% | bench `test=fairness`, **open** |
@@ -48,12 +49,12 @@ route-7 the last routed block.
 | Matched fraction, uniform / hot ingress | at least 65% / 45% | 76.5% / 46.3% | bench `test=matching` |
 | Coverage | 90% of lines and branches | 868 of 870 lines, 358 of 361 branches | test command |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (the survivors change no port; the refill phase mutant is proved equivalent in some runs and survives in others) | test command |
-| Cells | about 50,000 | 163,704 after synthesis, 188,947 after placement (open-1); sign-off's size check counted 148,880 logic cells against its 150,000 on 6d61726 | runs open-1, mend-1 |
+| Cells | about 50,000 | 163,704 after synthesis, 188,947 after placement, 203,406 after global route (open-1); sign-off's size check counted 148,880 logic cells against its 150,000 on 6d61726 | runs open-1, mend-1 |
 | Outline | L, 1:1 box less a 40% notch | 259.20 um square less a 103.68 um notch | floorplan of open-1 |
 | Utilization at start | 46% | 45.87% of the L's core | floorplan of open-1 (mend-1's) |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
-| SLVT share | at most 32% | 27.9% after placement | run open-1 |
-| Routing layers | signals M1 to M7, power M8 and M9 | open-1 not yet routed, 1,196 overflows in a first pattern route of its trunk database; route-7: no overflow, sign-off DRC failed after one router iteration | runs open-1, route-7 |
+| SLVT share | at most 32% | 27.6% after global route | run open-1 |
+| Routing layers | signals M1 to M7, power M8 and M9 | open-1's global route: no overflow, one routing cell on M2 one track over, detailed route not yet run; route-7: no overflow, sign-off DRC failed after one router iteration | runs open-1, route-7 |
 | Static IR drop | 2% per rail, each SRAM at 1.5 mW | estimate on mend-1's placement with the current bump map: 2.0% on VDD and 1.95% on VSS at 1.5 mW per SRAM, 3.5% and 3.4% at the limits' 6.48 mW; no routed block of the current grid | `runs/feed_points.rst`, **open** |
 | Clock trunks | M6 and M7 only | the trunk report failed on route-7 (trunk shapes on M2 to M5 at the leaf buffers' pins); the report and route stage changed since, not yet run on a routed block | `make trunk-report`, **open** |
 | Clock transition | at most 60 ps | 56.8 ps after the clock tree (open-1) | run open-1 |
@@ -91,14 +92,14 @@ Closed:
   counts as broken by stock blocks too, and does not judge
 
 Open, each in `signoff/pending` where sign-off judges it:
-- the routed block of the current RTL: open-1's clock tree, global route,
-  detailed route in passes, ECO, GDS, views and the whole sign-off run in both
-  modes. The last routed block (route-7, RTL 3e43612) failed DRC, routing and
+- the routed block of the current RTL: open-1's detailed route in passes
+  (from its global route database), ECO, GDS, views and the whole sign-off
+  run in both modes. The last routed block (route-7, RTL 3e43612) failed DRC, routing and
   LVS after one router iteration, setup, hold, electrical limits, port
   register skew and IR drop
-- setup after placement (-76.2 ps in open-1's credit loop, with the SLVT
-  share used up) and after the tree (-72.6 ps at the summaries' clock gate
-  enables in vt5, whose gates are clocked ahead of their registers)
+- setup and hold after global route (-112.4 ps and -15.4 ps in open-1, at
+  the summaries' clock gate enables, whose gates are clocked ahead of their
+  registers, and in the credit loop, with the SLVT share used up)
 - static IR drop at the limits' SRAM power of 6.48 mW (3.5% and 3.4% in the
   estimate); the limits add 1.5 mW to each SRAM's Liberty power, where the
   specification takes each SRAM at 1.5 mW, which may misstate it
@@ -123,7 +124,8 @@ Open, each in `signoff/pending` where sign-off judges it:
   was cut)
 - the flow's stages are long at this size: for open-1 at 6 threads, 1 h 24
   min of electrical repair and 3 h 30 min of detailed placement; one router
-  iteration with pin access took 2 h 37 min at 12 threads on route-7
+  iteration with pin access took 2 h 37 min at 12 threads on route-7, and
+  open-1's global route with its repairs 2 h 46 min at 8 threads
 
 ## Use
 
