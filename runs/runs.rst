@@ -707,6 +707,18 @@ reached.
      - \-
      - \-
      - \-
+   * - ci-27
+     - b0c3ed4 (global route's stale parasitics after the swaps, 15 rip-up
+       rounds)
+     - CI on a fresh clone in 33 minutes, beside open-1's global route: all
+       seven steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
