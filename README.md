@@ -32,9 +32,11 @@ target, and two bench figures miss their goals. Every miss stands in
 ## Targets
 
 Bench figures come from the test command on the RTL of a271ae7 at
-`TAG_WIDTH` 8 with the cases of e31edd3 (`runs/accept_order_and_share_bound.rst`). Layout figures name their run
-in `runs/runs.rst`; open-1 is the current RTL's logic on the current flow,
-route-7 the last routed block.
+`TAG_WIDTH` 8 with the cases of e31edd3 (`runs/accept_order_and_share_bound.rst`), and
+the line-rate ranges over draws from the same bench at cdcb8bc
+(`runs/line_rate_draws.rst`). Layout figures name their run in
+`runs/runs.rst`; open-1 is the current RTL's logic on the current flow (its
+global route on the flow of b0c3ed4), route-7 the last routed block.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -116,8 +118,8 @@ Open, each in `signoff/pending` where sign-off judges it:
   derived, and the hot-ingress loads hold each flow within a 6% margin of
   the model, not a derived bound, because the model takes every backlogged
   queue as eligible at every match
-- the bench runs take 45 to 85 s against their budget of 40 s, and CI took 37
-  and 38 minutes beside flow runs (ci-24, ci-25) against the aim of 20
+- the bench runs take 45 to 85 s against their budget of 40 s, and CI took 33
+  and 38 minutes beside flow runs (ci-26, ci-27) against the aim of 20
 - the SRAM read path to `gnt_desc` crosses the die with no register between
 - RTL freeze is not declared, and the cell count is about three times the
   planned 50,000 (the specification corrects the planned size; no function
