@@ -45,7 +45,8 @@ One hot ingress, random queues.
 The third load of the workload case has no random choice. There ingress 0
 has weight 16 at every egress and each ingress keeps its twelve posted
 queues backlogged with TLPs addressed to the egresses in turn, offered
-oldest first, over 2,500 matches. It gives 53.6% in the test command.
+oldest first, with the credits, UpdateFC and read-out timing of the uniform
+load, over 2,500 matches. It gives 53.6% in the test command.
 
 Results
 -------
