@@ -60,10 +60,23 @@ puts "5_4_eco: [dict size $changed_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
 
 # detailed route of the changed nets
-# On a routed database the router routes only the unrouted nets in its first three iterations and takes up the
-# markers of the kept wires from the fourth, so ROUTE_ITERATIONS must be at least 4 to repair them.
-detailed_route -output_drc $reports/5_4_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter [expr {$::env(ROUTE_ITERATIONS) - 1}] -verbose 1
+# On a routed database the router's own loop routes only the unrouted nets in its first three iterations, and
+# each of them visits every routing window that holds a marker, which on open-1 went at the pace of a full
+# iteration. The router is stepped instead: one visit of every window, which routes the changed nets and finds
+# the kept wires' markers, and then the loop's own iterations from the fourth up to ROUTE_ITERATIONS - 1. Unlike
+# the loop, the steps keep the windows at their listed size where the router finds them congested.
+source $::env(FLOW_DIR)/route_schedule.tcl
+detailed_route -single_step_dr -output_drc $reports/5_4_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+drt::step_dr 7 0 3 8 0 8 0.950 3 1
+foreach row [lrange $route_schedule 0 [expr {$::env(ROUTE_ITERATIONS) - 4}]] {
+  if {[detailed_route_num_drvs] == 0} {
+    break
+  }
+  lassign $row size offset passes shape_cost marker_cost fixed_cost decay mode
+  drt::step_dr $size $offset $passes [expr {8 * $shape_cost}] [expr {32 * $marker_cost}] [expr {8 * $fixed_cost}] \
+    $decay $mode 0
+}
+drt::step_end
 if {![design_is_routed -verbose]} {
   error "5_4_eco: some nets are not routed"
 }

@@ -150,7 +150,7 @@ needs the Debian package `rumur`.
 | `make model` | the two Murphi models |
 | `make longlife-loosened` | shows the long-life set-up refusing a kit it would loosen |
 | `make cts`, `make global-route`, `make detail-route`, `make eco`, `make final`, `make hand-off` | clock tree, routing, hold and setup repair on the extracted routed block with the changed nets routed again, final database, GDS and views |
-| `make detail-route-last-iteration` | the last iteration that the router wrote becomes the detailed route, for a route stopped part way |
+| `make detail-route-last-iteration` | the last iteration that the router wrote becomes the detailed route, for a route stopped part way, which the ECO stage's stepped route then takes up |
 | `make feed-points` | the bump feed points on the M9 straps, written into `signoff/feed_points.toml` |
 | `make own-checks`, `make own-check-faults` | the project's own checks on the final database, and each refusing its bad input |
 | `make signoff` | every stage and the whole sign-off run |
