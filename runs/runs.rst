@@ -745,6 +745,19 @@ reached.
      - \-
      - \-
      - \-
+   * - open-1, route kept by iteration
+     - a271ae7 (open-1's global route database), flow of 020e31f, 14 threads
+     - detailed route from the global route, stopped in its third iteration
+       and its second kept (iteration 0 in 1 h 15 min, iteration 1 in 2 h
+       27 min); trunk report fails on 8,460 jogs on M2 to M5; no ECO stage
+       or sign-off run on it
+     - \-
+     - \-
+     - \-
+     - 0
+     - 14,555 (router)
+     - 203,406
+     - \-
 
 Records
 -------
@@ -789,3 +802,4 @@ Records
    line_rate_draws
    open_1_global_route
    open_1_detailed_route
+   open_1_route_iterations

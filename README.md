@@ -24,7 +24,11 @@ violations, and finished without the ECO stage
 database give setup -145.6 ps (TNS -17.9 ns) at SS, hold -11.3 ps at FF,
 3,056 pins over the slew limit, and DRC and LVS misses from the unfinished
 route. Its static IR drop of 1.65% meets the limit. The whole sign-off run in
-both modes has not been made on it. Line rate under backlogged loads is
+both modes has not been made on it. A second detailed route from the
+global route, kept by iteration, was stopped in its third iteration when
+the session had to land, and its second iteration, with 14,555 router
+violations, is kept for the ECO stage (`runs/open_1_route_iterations.rst`).
+Line rate under backlogged loads is
 short of its target, and two bench figures miss their goals. Every miss
 stands in `signoff/pending` with its figure.
 
@@ -57,9 +61,9 @@ database, not from one whole run.
 | Utilization at start | 46% | 45.87% of the L's core | floorplan of open-1 (mend-1's) |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 27.6% on the routed block | run open-1 |
-| Routing layers | signals M1 to M7, power M8 and M9 | open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts) | sign-off drc, lvs and routing on open-1, **open** |
+| Routing layers | signals M1 to M7, power M8 and M9 | open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations | sign-off drc, lvs and routing on open-1, **open** |
 | Static IR drop | 2% per rail, each SRAM at 1.5 mW | 1.65% on VDD and 1.62% on VSS at sign-off on open-1's routed block, with each SRAM at the limits' 6.48 mW (estimate: abstract SRAM model) | sign-off ir on open-1 |
-| Clock trunks | M6 and M7 only | the trunk report fails on open-1's detailed route: 8,611 um on M6 and 8,571 um on M7, and 7,225 wires of 1,123 um on M2 to M5 (the longest 2.8 um) with their vias, where the router jogs into the leaf and tap buffers' pins | `make trunk-report`, **open** |
+| Clock trunks | M6 and M7 only | the trunk report fails on open-1's detailed route: 8,611 um on M6 and 8,571 um on M7, and 7,225 wires of 1,123 um on M2 to M5 (the longest 2.8 um) with their vias, where the router jogs into the leaf and tap buffers' pins; after two router iterations 8,460 such wires, the longest 2.6 um (`runs/open_1_route_iterations.rst`) | `make trunk-report`, **open** |
 | Clock transition | at most 60 ps | 56.8 ps after the clock tree (open-1) | run open-1 |
 | Clock arrival at port registers | within 5% of the period (55.6 ps) of the mean | 86.7 ps at SS on route-7; the tree has changed since | sign-off clocks on route-7, **open** |
 | Clock domain crossings | every crossing has a listed scheme | 11 of 11 on open-1's routed block | sign-off crossings |
@@ -96,20 +100,22 @@ Closed:
 
 Open, each in `signoff/pending` where sign-off judges it:
 - open-1's routed block: one detailed router iteration left 69,039
-  violations, so DRC (21 rule items) and LVS (3,366 shorts) fail; a full
-  route from its global route, keeping each iteration, the ECO stage, and
-  the whole sign-off run in both modes are next. The ECO stage stopped on
+  violations, so DRC (21 rule items) and LVS (3,366 shorts) fail. A route
+  kept by iteration reached 14,555 violations after two iterations, and the
+  ECO stage, which now steps the router on from a kept iteration, and the
+  whole sign-off run in both modes are next. The ECO stage stopped on
   this database with RSZ-0074 in its setup repair, which now neither adds
   nor removes buffers; a probe of the repairs with that change took setup
-  to -134.0 ps and hold to its margin, and the whole ECO stage has not yet
-  run
+  to -134.0 ps and hold to its margin, and the whole ECO stage, with its
+  stepped route, has not yet run on open-1
 - setup -145.6 ps at SS on open-1's routed block, from the non-posted
   summaries through the ordering compare and wire buffers across the die to
   `grant_passed`, and the credit loop, with the SLVT share used up; hold
   -11.3 ps at FF and removal -34.6 ps in shift without the ECO stage; 3,056
   pins over the slew limit
 - the trunk report, which fails on the router's jogs on M2 to M5 into the
-  leaf and tap buffers' pins, and port register skew, not yet judged on
+  leaf and tap buffers' pins (8,460 after two router iterations against
+  7,225 after one, so the route keeps them), and port register skew, not yet judged on
   open-1
 - line rate with every pair backlogged (50.6% at the lowest over draws with
   one hot ingress, 72.1% uniform): one grant-accept round per match is not enough. A second round
