@@ -83,9 +83,34 @@ M5, 2,445 on M4, 1,298 on M3, 632 on M2), the longest 2.6 um. The jogs are
 therefore the router's own, not a sign of the unfinished route, and the
 trunk nets' pins need a layer rule or a pin access that the route keeps.
 
+Final database
+--------------
+
+Iteration 1's database was finished without the ECO stage (``make final
+ECO_STAGE=0``), and its GDS written by the same KLayout command as ``make
+gds``. The final stage reported::
+
+   slow setup wns -147.1 ps tns -18700.5 ps
+   fast hold wns -17.3 ps tns -237.9 ps
+   standard cells 203406, area 29290.0 um2, SLVT 27.6%
+
+against -145.6 ps, -17.9 ns and -21.0 ps on the one-iteration database: the
+second iteration's wires cost 1.5 ps of setup and 0.8 ns of TNS, and hold is
+3.7 ps better.
+
+Sign-off's LVS check on that GDS (``--only lvs``, 717 s) finds no open and
+493 shorts, against 3,366 after one iteration::
+
+   fail shorts: 493 shorts: VDD to VSS to _000061_ to _000116_ (the database has no metal on V8 at 53.036 234.917 um),
+        _045331_ to ingress[5].queue.ram.write_address[4], _112225_ to _113488_, ... and 488 more
+
+The group that joins both supplies stands at the same V8 array of the SRAM
+grid as on the one-iteration database, where ``runs/supply_short.rst``
+traced route-7's like group to signal wires across the grid's stack pads.
+
 Not run
 -------
 
-The ECO stage, the whole sign-off run and the own checks were not run on this
-database. Sign-off's clocks check on the one-iteration final database ran
+The ECO stage, the whole sign-off run, its other checks and the own checks
+other than the trunk report were not run on this database. Sign-off's clocks check on the one-iteration final database ran
 through the session without ending, beside the route.
