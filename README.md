@@ -102,10 +102,9 @@ Open, each in `signoff/pending` where sign-off judges it:
 - open-1's routed block: one detailed router iteration left 69,039
   violations, so DRC (21 rule items) and LVS (3,366 shorts) fail. A route
   kept by iteration reached 14,555 violations and 493 LVS shorts after two
-  iterations, and the
-  ECO stage, which now steps the router on from a kept iteration, and the
-  whole sign-off run in both modes are next. The ECO stage stopped on
-  this database with RSZ-0074 in its setup repair, which now neither adds
+  iterations, and the ECO stage, which now steps the router on from a kept
+  iteration, and the whole sign-off run in both modes are next. The ECO
+  stage stopped on the one-iteration database with RSZ-0074 in its setup repair, which now neither adds
   nor removes buffers; a probe of the repairs with that change took setup
   to -134.0 ps and hold to its margin, and the whole ECO stage, with its
   stepped route, has not yet run on open-1
