@@ -108,6 +108,13 @@ The group that joins both supplies stands at the same V8 array of the SRAM
 grid as on the one-iteration database, where ``runs/supply_short.rst``
 traced route-7's like group to signal wires across the grid's stack pads.
 
+Sign-off's DRC check on the same GDS (``--only drc``, 1,312 s, the same 136
+of 676 windows) finds 18 rule items broken against 21 after one iteration,
+with far fewer markers: 88 of M4.S.2, 18 of M4.AUX.3 (196 before), 14 each
+of M4.S.1 and M6.S.1 (262 of M6.S.1 before), 8 of M5.S.2 and a few of M5 to
+M7 spacing and bends and V1.S.2, besides the V3 to V6 spacing and width
+items that its summary line leaves to the report.
+
 Not run
 -------
 

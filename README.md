@@ -61,7 +61,7 @@ database, not from one whole run.
 | Utilization at start | 46% | 45.87% of the L's core | floorplan of open-1 (mend-1's) |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 27.6% on the routed block | run open-1 |
-| Routing layers | signals M1 to M7, power M8 and M9 | open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations, and LVS on it 493 shorts and no open | sign-off drc, lvs and routing on open-1, **open** |
+| Routing layers | signals M1 to M7, power M8 and M9 | open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations, and on it DRC 18 rule items on the same windows and LVS 493 shorts and no open | sign-off drc, lvs and routing on open-1, **open** |
 | Static IR drop | 2% per rail, each SRAM at 1.5 mW | 1.65% on VDD and 1.62% on VSS at sign-off on open-1's routed block, with each SRAM at the limits' 6.48 mW (estimate: abstract SRAM model) | sign-off ir on open-1 |
 | Clock trunks | M6 and M7 only | the trunk report fails on open-1's detailed route: 8,611 um on M6 and 8,571 um on M7, and 7,225 wires of 1,123 um on M2 to M5 (the longest 2.8 um) with their vias, where the router jogs into the leaf and tap buffers' pins; after two router iterations 8,460 such wires, the longest 2.6 um (`runs/open_1_route_iterations.rst`) | `make trunk-report`, **open** |
 | Clock transition | at most 60 ps | 56.8 ps after the clock tree (open-1) | run open-1 |
@@ -101,13 +101,14 @@ Closed:
 Open, each in `signoff/pending` where sign-off judges it:
 - open-1's routed block: one detailed router iteration left 69,039
   violations, so DRC (21 rule items) and LVS (3,366 shorts) fail. A route
-  kept by iteration reached 14,555 violations and 493 LVS shorts after two
-  iterations, and the ECO stage, which now steps the router on from a kept
-  iteration, and the whole sign-off run in both modes are next. The ECO
-  stage stopped on the one-iteration database with RSZ-0074 in its setup repair, which now neither adds
-  nor removes buffers; a probe of the repairs with that change took setup
-  to -134.0 ps and hold to its margin, and the whole ECO stage, with its
-  stepped route, has not yet run on open-1
+  kept by iteration reached 14,555 violations, 18 DRC rule items and 493
+  LVS shorts after two iterations, and the ECO stage, which now steps the
+  router on from a kept iteration, and the whole sign-off run in both
+  modes are next. The ECO stage stopped on the one-iteration database with
+  RSZ-0074 in its setup repair, which now neither adds nor removes
+  buffers; a probe of the repairs with that change took setup to -134.0 ps
+  and hold to its margin, and the whole ECO stage, with its stepped route,
+  has not yet run on open-1
 - setup -145.6 ps at SS on open-1's routed block, from the non-posted
   summaries through the ordering compare and wire buffers across the die to
   `grant_passed`, and the credit loop, with the SLVT share used up; hold
