@@ -50,11 +50,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# global-routing cells over capacity in the congestion reports
+proc congested_cells {reports} {
+  set cells 0
+  foreach report [glob -nocomplain $reports/5_2_congestion*.rpt] {
+    set channel [open $report]
+    set cells [expr {$cells + [regexp -all {violation type:} [read $channel]]}]
+    close $channel
+  }
+  return $cells
+}
+
 # global route
-# Without -allow_congestion the router stops with an error on any overflow that remains, which fails the stage.
+# Every call allows congestion, because without it the router stops with an error on any overflow that remains,
+# and an incremental route or a repair's reroute works at overflow until it stops too. Only the last route's
+# overflow matters to the detailed router, and it is judged against the limit below.
 file delete {*}[glob -nocomplain $reports/5_2_congestion*.rpt]
 global_route -congestion_iterations $::env(GLOBAL_ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/5_2_congestion.rpt -verbose
+  -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion -verbose
+puts "5_2_routed: [congested_cells $reports] global-routing cells over capacity"
 estimate_parasitics -global_routing
 report_stage 5_2_routed
 
@@ -65,9 +79,9 @@ report_stage 5_2_routed
 if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # slew, capacitance and fanout
   repair_design_free
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt
+  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt -allow_congestion
 
   # setup
   estimate_parasitics -global_routing
@@ -88,12 +102,12 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # endpoints, so it works on placement parasitics and the routes follow in one incremental pass.
   unset_dont_use $::env(HOLD_BUFFERS)
   estimate_parasitics -placement
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75
 
   # placement and routes of the repaired nets
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt
+  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_timing.rpt -allow_congestion
   check_placement -verbose -report_file_name $reports/5_2_check_placement.rpt
 
   # routes of the repaired block
@@ -113,12 +127,7 @@ report_stage 5_2_global_route
 # The congestion reports list each global-routing cell that is still over capacity. A few cells over by a track,
 # left by the last route, are the detailed router's to resolve. More than the limit is a placement problem: the
 # stage fails, with its database written under another name for inspection.
-set overflow 0
-foreach report [glob -nocomplain $reports/5_2_congestion*.rpt] {
-  set channel [open $report]
-  set overflow [expr {$overflow + [regexp -all {violation type:} [read $channel]]}]
-  close $channel
-}
+set overflow [congested_cells $reports]
 puts "global-routing cells over capacity: $overflow (limit $::env(GLOBAL_ROUTE_OVERFLOW_LIMIT))"
 if {$overflow > $::env(GLOBAL_ROUTE_OVERFLOW_LIMIT)} {
   write_db $::env(FLOW_BUILD)/5_2_global_route_overflow.odb
