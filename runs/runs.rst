@@ -801,6 +801,34 @@ reached.
      - \-
      - \-
      - \-
+   * - ci-30
+     - 3451b58 (every global route allows congestion)
+     - CI on a fresh clone in 21 minutes beside open-3's detailed placement:
+       all seven steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - open-3
+     - a271ae7, the flow of 3451b58 from a clean build folder, 8 threads in
+       every stage
+     - synthesis, placement and clock tree the same as open-2's (detailed
+       placement in 2 h 16 min, clock tree in 1 h 42 min); the global route
+       stage's first route ends with 2 cells over capacity at the notch's
+       inner corner, where the stage of b4382b4 stops with GRT-0116, at
+       -257.9 ps, TNS -202.6 ns and hold -61.5 ps on global-route
+       parasitics; the stage went on into its repairs, which had not ended
+       when this row was written (``runs/first_route_overflow.rst``)
+     - -0.136
+     - -5.66
+     - +0.007
+     - 2 cells (first route)
+     - \-
+     - 197,587
+     - 28,547
 
 Records
 -------
@@ -847,3 +875,4 @@ Records
    open_1_detailed_route
    open_1_route_iterations
    trunk_route
+   first_route_overflow

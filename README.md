@@ -28,16 +28,29 @@ both modes has not been made on it. A second detailed route from the
 global route, kept by iteration, was stopped in its third iteration, and
 its second iteration, with 14,555 router
 violations, is kept for the ECO stage (`runs/open_1_route_iterations.rst`).
-Run open-2 takes the same RTL through the current flow, whose
+Run open-2 took the same RTL through the flow with the trunk pass, whose
 clock tree stage sets the trunk's double spacing on M6 and M7 only and whose
 route stage routes the trunk first. Its synthesis, placement and clock tree
 reproduce open-1's exactly (188,947 cells, setup -76.2 ps after placement;
-197,587 cells, setup -136.4 ps, hold +7.3 ps after the clock tree), and its
-global route, route and sign-off are next. Line rate under backlogged loads is
+197,587 cells, setup -136.4 ps, hold +7.3 ps after the clock tree). Run
+open-3 repeats them exactly from a clean build folder at the flow's own 8
+threads, as `make signoff` runs. Its global route stage's first route ends
+with two routing cells over capacity at the notch's inner corner, where
+five nets cut the corner through the blocked notch. The stage of b4382b4
+stopped there with GRT-0116, as `make signoff` did on two other machines.
+Every route of the stage now allows congestion, and only the last route
+is judged against the stage's limit of 50 cells
+(`runs/first_route_overflow.rst`). Open-3's stage, with its repairs and
+that last route, had not ended when this was written, and its detailed
+route and the whole sign-off run are next. Line rate under backlogged loads is
 short of its target, and two bench figures miss their goals. Every miss
 stands in `signoff/pending` with its figure.
 
 ## Targets
+
+`runs/signoff.csv` holds the 22 figures that route-7's whole sign-off run
+recorded (RTL 3e43612), which sign-off's record check compares a whole run
+with. No whole sign-off run has been made on the current RTL.
 
 Bench figures come from the test command on the RTL of a271ae7 at
 `TAG_WIDTH` 8 with the cases of e31edd3 (`runs/accept_order_and_share_bound.rst`), and
@@ -141,16 +154,24 @@ Open, each in `signoff/pending` where sign-off judges it:
   derived, and the hot-ingress loads hold each flow within a 6% margin of
   the model, not a derived bound, because the model takes every backlogged
   queue as eligible at every match
-- the bench runs take 45 to 85 s against their budget of 40 s, and CI took 24
-  to 38 minutes beside flow runs (ci-26 to ci-29) against the aim of 20
+- the bench runs take 45 to 85 s against their budget of 40 s, and CI took 21
+  to 38 minutes beside flow runs (ci-26 to ci-30) against the aim of 20
 - the SRAM read path to `gnt_desc` crosses the die with no register between
 - RTL freeze is not declared, and the cell count is about three times the
   planned 50,000 (the specification corrects the planned size; no function
   was cut)
+- the global route stage's first route on open-3 ends with two cells over
+  capacity at the notch's inner corner, where egress 5's UpdateFC inputs
+  run from their pins on the vertical notch edge to hold buffers below the
+  corner, and two other nets cross it. The stage now goes on and judges
+  only its last route, and whether that route stays within the limit of 50
+  cells on open-3 is not yet known
 - the flow's stages are long at this size: for open-1 at 6 threads, 1 h 24
   min of electrical repair and 3 h 30 min of detailed placement; one router
   iteration with pin access took 1 h 54 min at 14 threads on open-1, and
-  open-1's global route with its repairs 2 h 46 min at 8 threads
+  open-1's global route with its repairs 2 h 46 min at 8 threads; open-3
+  at 8 threads took 2 h 16 min of detailed placement and 1 h 42 min of
+  clock tree
 
 ## Use
 
