@@ -829,6 +829,17 @@ reached.
      - \-
      - 197,587
      - 28,547
+   * - ci-31
+     - bba83e7 (the record of the global route stage at overflow)
+     - CI on a fresh clone in 23 minutes beside open-3's global route
+       stage: all seven steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------

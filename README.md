@@ -155,7 +155,7 @@ Open, each in `signoff/pending` where sign-off judges it:
   the model, not a derived bound, because the model takes every backlogged
   queue as eligible at every match
 - the bench runs take 45 to 85 s against their budget of 40 s, and CI took 21
-  to 38 minutes beside flow runs (ci-26 to ci-30) against the aim of 20
+  to 38 minutes beside flow runs (ci-26 to ci-31) against the aim of 20
 - the SRAM read path to `gnt_desc` crosses the die with no register between
 - RTL freeze is not declared, and the cell count is about three times the
   planned 50,000 (the specification corrects the planned size; no function
