@@ -65,9 +65,12 @@ proc congested_cells {reports} {
 # Every call allows congestion, because without it the router stops with an error on any overflow that remains,
 # and an incremental route or a repair's reroute works at overflow until it stops too. Only the last route's
 # overflow matters to the detailed router, and it is judged against the limit below.
+# The repairs route each net that they change again at once, with the rip-up rounds of the route from scratch
+# before them. While any cell is over capacity, each such reroute runs all of those rounds over the whole grid
+# and cannot clear cells that its own nets do not cross, so a repair would take hours. This route therefore gets
+# no rip-up rounds, and the last route gets them all.
 file delete {*}[glob -nocomplain $reports/5_2_congestion*.rpt]
-global_route -congestion_iterations $::env(GLOBAL_ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 0 -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion -verbose
 puts "5_2_routed: [congested_cells $reports] global-routing cells over capacity"
 estimate_parasitics -global_routing
 report_stage 5_2_routed
