@@ -62,15 +62,11 @@ proc congested_cells {reports} {
 }
 
 # global route
-# Every call allows congestion, because without it the router stops with an error on any overflow that remains,
-# and an incremental route or a repair's reroute works at overflow until it stops too. Only the last route's
-# overflow matters to the detailed router, and it is judged against the limit below.
-# The repairs route each net that they change again at once, with the rip-up rounds of the route from scratch
-# before them. While any cell is over capacity, each such reroute runs all of those rounds over the whole grid
-# and cannot clear cells that its own nets do not cross, so a repair would take hours. This route therefore gets
-# no rip-up rounds, and the last route gets them all.
+# Every call allows congestion, because without it the router stops with an error on any overflow that remains.
+# Only the last route's overflow matters to the detailed router, and it is judged against the limit below.
 file delete {*}[glob -nocomplain $reports/5_2_congestion*.rpt]
-global_route -congestion_iterations 0 -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations $::env(GLOBAL_ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion -verbose
 puts "5_2_routed: [congested_cells $reports] global-routing cells over capacity"
 estimate_parasitics -global_routing
 report_stage 5_2_routed
@@ -79,10 +75,15 @@ report_stage 5_2_routed
 # GLOBAL_ROUTE_REPAIR=0 leaves slew, setup and hold as the clock tree stage left them, for a first pass that
 # reaches the detailed route and sign-off sooner. The routed block then shows what the repairs here would have had
 # to mend.
+# Every net keeps the parasitics of its global route, and a net that a repair changes is estimated again from
+# its placement. On global-route parasitics the repairs would route each changed net again at once, and while
+# any cell is over capacity each such reroute runs the route's rip-up rounds over the whole grid. The changed
+# nets are routed together when each repair ends.
 if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # slew, capacitance and fanout
-  repair_design_free
+  est::set_parasitics_src placement
   global_route -start_incremental -allow_congestion
+  repair_design_free
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair_design.rpt -allow_congestion
 
@@ -93,19 +94,18 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # repair refuses to start on stale parasitics (EST-0104), so both estimates are made again.
   estimate_parasitics -placement
   estimate_parasitics -global_routing
-  # Each pass re-times the whole block with global-route parasitics, about three minutes at this size, so the
-  # number of passes is bounded.
+  est::set_parasitics_src placement
+  global_route -start_incremental -allow_congestion
+  # Each pass re-times the whole block, about three minutes at this size, so the number of passes is bounded.
   repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75 \
     -max_iterations $::env(GLOBAL_ROUTE_SETUP_ITERATIONS)
 
   # hold
   # Hold binds at the fast corner, where the SRAM inputs need most of the buffers. The kit's hold buffers carry the
-  # xp size code that the flow bars for weak drive, so they are offered to this repair alone. On global-route
-  # parasitics the repair routes every changed net again, one buffer at a time, which took over two hours for 775
-  # endpoints, so it works on placement parasitics and the routes follow in one incremental pass.
+  # xp size code that the flow bars for weak drive, so they are offered to this repair alone. It works on
+  # placement parasitics throughout.
   unset_dont_use $::env(HOLD_BUFFERS)
   estimate_parasitics -placement
-  global_route -start_incremental -allow_congestion
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75
 
   # placement and routes of the repaired nets

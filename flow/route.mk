@@ -7,9 +7,8 @@ ANTENNA_ROUNDS ?= 3
 GLOBAL_ROUTE_REPAIR ?= 1
 GLOBAL_ROUTE_SETUP_ITERATIONS ?= 10
 GLOBAL_ROUTE_OVERFLOW_LIMIT ?= 50
-# Rip-up rounds of the global route stage's last route, before the router gives up a clock net's spacing rule where
-# it still overflows. On open-1's tree 15 rounds and one trunk net without its rule reached no overflow in 16
-# minutes, and the default 50 took 68.
+# Rip-up rounds before the router gives up a clock net's spacing rule where it still overflows. On open-1's tree
+# 15 rounds and one trunk net without its rule reached no overflow in 16 minutes, and the default 50 took 68.
 GLOBAL_ROUTE_CONGESTION_ITERATIONS ?= 15
 ECO_SETUP_ITERATIONS ?= 10
 # ECO_STAGE=0 finishes the detailed route as it stands, without the repair on extracted parasitics
