@@ -65,6 +65,84 @@ still fails above it, with its database written as
 ``5_2_global_route_overflow.odb`` for inspection. The floorplan at the
 corner is unchanged, so the last route may cross it as the first did.
 
+Repairs after a first route over capacity
+-----------------------------------------
+
+With that change alone, open-3's stage (3451b58) went on from its first
+route into the electrical repair, which had not ended after 2 h (open-1's,
+after a first route without overflow, took about 55 min). Stack samples of
+the running repair showed it in the global router, called from the
+resizer's parasitics update after each buffer it inserted::
+
+   grt::FastRouteCore::getOverflow2Dmaze
+   grt::FastRouteCore::run
+   grt::GlobalRouter::findRouting
+   grt::GlobalRouter::updateDirtyRoutes
+   est::EstimateParasitics::ensureWireParasitic
+   rsz::Resizer::resizeToTargetSlew
+   rsz::RepairDesign::makeRepeater
+
+On global-route parasitics a repair routes each net that it changes again
+at once, and that route runs the rip-up rounds of the last route from
+scratch (15 here) whenever any cell is over capacity. The two cells at the
+corner are crossed by nets that the repair does not touch, so every round
+runs in vain over the whole grid. A second attempt set the round count to
+zero between the first route and the repair. Samples still showed the
+rounds, and a debugger breakpoint counted 31 such routes in about 80 s,
+because the router takes that count only when it builds its grid for a
+route from scratch.
+
+The next stage (5aff658) gave the first route no rip-up rounds. That route
+took 34 s and ended with 1,359 cells over capacity at setup -85.4 ps, and
+each reroute in the repair took about 1 s, the cost of the router's scans
+of its used edges. The electrical repair mended 1,343 slew violations with
+2,551 buffers (671 cells resized), the SLVT swap moved 1,790 cells (share
+28.0%), and the setup repair then stopped::
+
+   [INFO RSZ-0094] Found 193 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 193 out of 193 (100.00%) violating endpoints...
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: global_route.tcl, 122 EST-0104
+
+Probes on open-3's clock tree database, each with one setup repair pass
+at 4 threads, separated the two effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - First route
+     - Setup repair
+   * - electrical repair left out
+     - no rounds, 1,359 cells over capacity
+     - runs; 191 failing endpoints, -83.1 ps
+   * - electrical repair left out
+     - 15 rounds, 2 cells over capacity
+     - runs; 3,264 failing endpoints, -208.0 ps
+   * - electrical repair left out, 3,293 cells moved off their sites
+       before legalization
+     - no rounds
+     - runs; 195 failing endpoints, -84.0 ps
+   * - electrical repair with the parasitics source set to placement
+       after the global-route estimate
+     - 15 rounds, 2 cells over capacity
+     - electrical repair in 2 min 10 s (1,547 slew violations, 2,598
+       buffers, setup -213.5 ps after it); the setup repair runs
+
+A first route without rip-up rounds hides most of the setup failures, so
+the repairs would work on parasitics far better than the routed block's.
+EST-0104 came only after the electrical repair on global-route
+parasitics; its cause in the tool was not traced.
+
+The stage now routes first with its 15 rounds. After each global-route
+estimate it sets the parasitics source to placement
+(``est::set_parasitics_src``), so every net keeps its global-route
+parasitics until a repair changes it, and a changed net is estimated again
+from its placement. An incremental route session is open around each
+repair, and the changed nets are routed together after legalization. The
+changed nets' estimates leave out their detours until the last route, and
+the ECO stage repairs on extracted parasitics after the detailed route.
+
 Runs
 ----
 
@@ -128,11 +206,66 @@ on the same database. Its first route gave the same congestion table, two
 cells over capacity, and the stage stopped with the failing builds' error
 at line 57.
 
+Stage of e2256fe on open-3
+--------------------------
+
+The stage of e2256fe took open-3's clock tree database at the flow's 8
+threads and wrote its database after 1 h 3 min (open-1's stage: 2 h 46
+min). Its first route gave the table above. The electrical repair mended
+1,547 slew violations with 2,598 buffers (753 cells resized) in about 2
+min, the SLVT swap moved 1,758 cells (share 28.0%), the setup repair took
+its ten passes from -205.6 ps on 2,289 endpoints to -199.8 ps on 1,823, and
+the hold repair inserted 3,202 hold buffers for 1,917 endpoints. The last
+route from scratch needed no spacing rule taken off::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              853173        534173           62.61%             0 /  0 /  0
+   M3             1375170        866196           62.99%             0 /  0 /  0
+   M4             1247077        694175           55.66%             0 /  0 /  0
+   M5             1382888        548417           39.66%             0 /  0 /  0
+   M6             1150556        326861           28.41%             0 /  0 /  0
+   M7             1096007        137590           12.55%             0 /  0 /  0
+   Total          7104871       3107412           43.74%             0 /  0 /  0
+   slow setup wns -164.2 ps tns -33519.9 ps
+   fast hold wns 3.4 ps tns 0.0 ps
+   standard cells 203402, area 29263.0 um2, SLVT 27.7%
+   global-routing cells over capacity: 2 (limit 50)
+
+The layer table, taken after layer assignment, shows no overflow, but the
+router's congestion report still lists the two cells at the notch's inner
+corner, now crossed by ``ufc_data[82]``, ``[87]`` and ``[91]`` alone
+(capacity 0, usage 3). The stage judges that report, so it counts 2 cells
+against its limit of 50 and passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the global route stage
+     - Open-1 (flow of b0c3ed4)
+     - Open-3 (flow of e2256fe)
+   * - Setup at SS
+     - -112.4 ps, TNS -13.1 ns
+     - -164.2 ps, TNS -33.5 ns
+   * - Hold at FF
+     - -15.4 ps
+     - +3.4 ps
+   * - Cells, area
+     - 203,406, 29,290.0 um2
+     - 203,402, 29,263.0 um2
+   * - Stage time
+     - 2 h 46 min
+     - 1 h 3 min
+
+The repairs now see the detours of the nets they change only after the
+last route, and setup after the stage is 51.8 ps worse than open-1's,
+whose repairs routed every change. Hold after the stage is +3.4 ps
+against open-1's -15.4 ps, with the hold repair on placement parasitics in
+both; that difference was not traced.
+
 Not run
 -------
 
-The whole global route stage with its repairs (about 2 h 46 min on open-1)
-has not yet run at the flow of 3451b58, so the last route's overflow on
-open-3 and the path of a first route that ends over capacity through the
-repairs are not yet known. The stages after it and the whole sign-off run
-have not run either.
+The detailed route stage was started on this database, with its trunk
+pass first, and was stopped before its end. The detailed route, the ECO stage, the final stage, the
+hand-off views and the whole sign-off run have not run at this flow, so
+``make signoff`` is not yet seen to reach a verdict.

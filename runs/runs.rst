@@ -820,8 +820,10 @@ reached.
        stage's first route ends with 2 cells over capacity at the notch's
        inner corner, where the stage of b4382b4 stops with GRT-0116, at
        -257.9 ps, TNS -202.6 ns and hold -61.5 ps on global-route
-       parasitics; the stage went on into its repairs, which had not ended
-       when this row was written (``runs/first_route_overflow.rst``)
+       parasitics; the stage went on into its electrical repair, which
+       routed every changed net again with the route's rip-up rounds and
+       was stopped after 2 h without ending
+       (``runs/first_route_overflow.rst``)
      - -0.136
      - -5.66
      - +0.007
@@ -833,6 +835,60 @@ reached.
      - bba83e7 (the record of the global route stage at overflow)
      - CI on a fresh clone in 23 minutes beside open-3's global route
        stage: all seven steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - open-3, first route without rounds
+     - a271ae7, open-3's clock tree database, the global route stage of
+       5aff658, 8 threads
+     - first route without rip-up rounds in 34 s, 1,359 cells over
+       capacity; electrical repair (1,343 slew violations, 2,551 buffers);
+       SLVT swap of 1,790 cells; the setup repair stopped with EST-0104
+       (``runs/first_route_overflow.rst``)
+     - -0.085
+     - -9.40
+     - +0.002
+     - 1,359 cells (first route)
+     - \-
+     - 200,138
+     - \-
+   * - ci-32
+     - 5aff658 (first route without rip-up rounds)
+     - CI on a fresh clone in 26 minutes beside that global route stage:
+       all seven steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - open-3, global route
+     - a271ae7, open-3's clock tree database, the global route stage of
+       e2256fe, 8 threads
+     - global route stage in 1 h 3 min: first route 2 cells over capacity;
+       electrical repair in about 2 min (2,598 buffers), SLVT swap, ten
+       setup passes, 3,202 hold buffers, all on global-route parasitics
+       with the changed nets estimated from placement; last route 2 cells
+       over capacity at the notch's inner corner, within the limit of 50;
+       the detailed route stage started on it and was stopped in its trunk
+       pass (``runs/first_route_overflow.rst``)
+     - -0.164
+     - -33.5
+     - +0.003
+     - 2 cells
+     - \-
+     - 203,402
+     - 29,263
+   * - ci-33
+     - e2256fe (repairs on global-route parasitics with changed nets
+       estimated from placement)
+     - CI on a fresh clone in 24 minutes beside that global route stage:
+       all seven steps pass
      - \-
      - \-
      - \-

@@ -38,11 +38,14 @@ threads, as `make signoff` runs. Its global route stage's first route ends
 with two routing cells over capacity at the notch's inner corner, where
 five nets cut the corner through the blocked notch. The stage of b4382b4
 stopped there with GRT-0116, as `make signoff` did on two other machines.
-Every route of the stage now allows congestion, and only the last route
-is judged against the stage's limit of 50 cells
-(`runs/first_route_overflow.rst`). Open-3's stage, with its repairs and
-that last route, had not ended when this was written, and its detailed
-route and the whole sign-off run are next. Line rate under backlogged loads is
+Every route of the stage now allows congestion, only the last route is
+judged against the stage's limit of 50 cells, and the repairs keep each
+net's global-route parasitics and estimate the nets they change from
+placement. Open-3's stage then ended in 1 h 3 min with two cells over
+capacity at the same corner, setup -164.2 ps (TNS -33.5 ns) and hold
++3.4 ps on global-route parasitics (`runs/first_route_overflow.rst`).
+Its detailed route, the ECO and final stages and the whole sign-off run
+have not run, so `make signoff` is not yet seen to reach a verdict. Line rate under backlogged loads is
 short of its target, and two bench figures miss their goals. Every miss
 stands in `signoff/pending` with its figure.
 
@@ -63,8 +66,8 @@ database, not from one whole run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | routed block at sign-off -145.6 ps, TNS -17.9 ns on 619 endpoints, from the non-posted summaries through the ordering compare to `grant_passed` (open-1); after global route and its repairs -112.4 ps, TNS -13.1 ns, on the summaries' clock gate enables and the credit loop; after the clock tree -136.4 ps, TNS -5.66 ns; after placement -76.2 ps, TNS -0.64 ns on 21 endpoints of the credit loop (open-1); with the slice regions +0.7 ps (mend-1), which do not route; after the clock tree -72.6 ps on the queue summaries' clock gate enables (vt5, RTL 6d61726); routed block at sign-off -278.9 ps (route-7, RTL 3e43612) | sign-off slack on open-1, **open** |
-| Hold | no violation at any corner | routed block at sign-off without the ECO stage: -11.3 ps at FF (19 endpoints), -9.8 ps at SS (5), removal -34.6 ps in shift from `rst_n` (open-1); -15.4 ps at FF after global route and its 3,186 hold buffers (open-1, global-route parasitics); +7.3 ps after the clock tree with its hold repair (placement parasitics); routed block of route-7 at sign-off: -31.5 ps at FF, without the global route's repairs and the ECO stage | sign-off slack on open-1, **open** |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | routed block at sign-off -145.6 ps, TNS -17.9 ns on 619 endpoints, from the non-posted summaries through the ordering compare to `grant_passed` (open-1); after global route and its repairs -112.4 ps, TNS -13.1 ns, on the summaries' clock gate enables and the credit loop (open-1), and -164.2 ps, TNS -33.5 ns with the changed nets estimated from placement (open-3, flow of e2256fe); after the clock tree -136.4 ps, TNS -5.66 ns; after placement -76.2 ps, TNS -0.64 ns on 21 endpoints of the credit loop (open-1); with the slice regions +0.7 ps (mend-1), which do not route; after the clock tree -72.6 ps on the queue summaries' clock gate enables (vt5, RTL 6d61726); routed block at sign-off -278.9 ps (route-7, RTL 3e43612) | sign-off slack on open-1, **open** |
+| Hold | no violation at any corner | routed block at sign-off without the ECO stage: -11.3 ps at FF (19 endpoints), -9.8 ps at SS (5), removal -34.6 ps in shift from `rst_n` (open-1); -15.4 ps at FF after global route and its 3,186 hold buffers (open-1, global-route parasitics); +3.4 ps after open-3's global route and its 3,202 hold buffers; +7.3 ps after the clock tree with its hold repair (placement parasitics); routed block of route-7 at sign-off: -31.5 ps at FF, without the global route's repairs and the ECO stage | sign-off slack on open-1, **open** |
 | Egress line rate, 128-byte TLPs | at least 100% | 50.6%, the lowest over draws of three loads. Permutations: 109.8% (12 phases, 100 TLPs per ingress). Ingress 0 at weight 16 to every egress, weight 1 elsewhere: 53.6% with every ingress keeping its twelve posted queues backlogged with TLPs addressed to the egresses in turn, the link layer offering the oldest TLP whose queue has a free slot, read-out 4 cycles and UpdateFC of the same credits 10 cycles after each grant, over 2,500 matches; 50.6% to 57.9% over 30 draws with every ingress keeping all 24 queues full, each TLP offered to a queue drawn among those with a free slot, credits that never run out and read-out one cycle after each grant, over 5,000 cycles. Uniform: 360 posted TLPs per ingress, each to an egress drawn at random, the link layer offering the oldest TLP whose queue has a free slot, read-out and UpdateFC as in the first hot load, over 500 cycles: 72.1% to 97.1% over 40 draws (72.9% in the test command's draw) | bench `test=workload`; draws in `runs/line_rate_draws.rst`, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model; shares at egresses 0, 1 and 4 within 0.0034 of the weights, against bounds of 0.013 to 0.094 derived from the tag unit; three flows over 600 matches: 76%, 77% and 98% of the max-min share against the goal of 80% | bench `test=fairness`, **open** |
@@ -79,7 +82,7 @@ database, not from one whole run.
 | Utilization at start | 46% | 45.87% of the L's core | floorplan of open-1 (mend-1's) |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 27.6% on the routed block | run open-1 |
-| Routing layers | signals M1 to M7, power M8 and M9 | open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations, and on it DRC 18 rule items on the same windows and LVS 493 shorts and no open | sign-off drc, lvs and routing on open-1, **open** |
+| Routing layers | signals M1 to M7, power M8 and M9 | open-3: global route with repairs leaves two routing cells at the notch's inner corner over capacity (limit 50); open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations, and on it DRC 18 rule items on the same windows and LVS 493 shorts and no open | sign-off drc, lvs and routing on open-1, **open** |
 | Static IR drop | 2% per rail, each SRAM at 1.5 mW | 1.65% on VDD and 1.62% on VSS at sign-off on open-1's routed block, with each SRAM at the limits' 6.48 mW (estimate: abstract SRAM model) | sign-off ir on open-1 |
 | Clock trunks | M6 and M7 only | the trunk report fails on open-1's detailed route: 8,611 um on M6 and 8,571 um on M7, and 7,225 wires of 1,123 um on M2 to M5 (the longest 2.8 um) with their vias, where the router jogs into the leaf and tap buffers' pins; after two router iterations 8,460 such wires, the longest 2.6 um (`runs/open_1_route_iterations.rst`). The trunk routed first and alone on open-1's placement, as the route stage now does: 25 shapes off the outlines, against 15,539 with the global route's guides (`runs/trunk_route.rst`); no full route has run with it | `make trunk-report`, **open** |
 | Clock transition | at most 60 ps | 56.8 ps after the clock tree (open-1) | run open-1 |
@@ -155,23 +158,27 @@ Open, each in `signoff/pending` where sign-off judges it:
   the model, not a derived bound, because the model takes every backlogged
   queue as eligible at every match
 - the bench runs take 45 to 85 s against their budget of 40 s, and CI took 21
-  to 38 minutes beside flow runs (ci-26 to ci-31) against the aim of 20
+  to 38 minutes beside flow runs (ci-26 to ci-33) against the aim of 20
 - the SRAM read path to `gnt_desc` crosses the die with no register between
 - RTL freeze is not declared, and the cell count is about three times the
   planned 50,000 (the specification corrects the planned size; no function
   was cut)
-- the global route stage's first route on open-3 ends with two cells over
-  capacity at the notch's inner corner, where egress 5's UpdateFC inputs
-  run from their pins on the vertical notch edge to hold buffers below the
-  corner, and two other nets cross it. The stage now goes on and judges
-  only its last route, and whether that route stays within the limit of 50
-  cells on open-3 is not yet known
+- both global routes on open-3 leave two cells over capacity at the
+  notch's inner corner, where egress 5's UpdateFC inputs
+  (`ufc_data[82]`, `[87]` and `[91]`) cut the corner through the blocked
+  notch between their pins on the vertical notch edge and their hold
+  buffers below the corner. The stage passes within its limit of 50 cells,
+  and the detailed router must take those nets round the corner
+- the global route stage's repairs estimate the nets they change from
+  placement, and on open-3 they leave setup at -164.2 ps after the stage
+  against open-1's -112.4 ps, whose repairs routed every change; the
+  electrical repair on global-route parasitics stopped the stage with
+  EST-0104 in a variant of the flow, whose cause in the tool was not traced
 - the flow's stages are long at this size: for open-1 at 6 threads, 1 h 24
   min of electrical repair and 3 h 30 min of detailed placement; one router
-  iteration with pin access took 1 h 54 min at 14 threads on open-1, and
-  open-1's global route with its repairs 2 h 46 min at 8 threads; open-3
-  at 8 threads took 2 h 16 min of detailed placement and 1 h 42 min of
-  clock tree
+  iteration with pin access took 1 h 54 min at 14 threads on open-1; open-3
+  at 8 threads took 2 h 16 min of detailed placement, 1 h 42 min of clock
+  tree and 1 h 3 min of global route with its repairs
 
 ## Use
 
