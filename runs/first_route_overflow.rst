@@ -262,10 +262,10 @@ whose repairs routed every change. Hold after the stage is +3.4 ps
 against open-1's -15.4 ps, with the hold repair on placement parasitics in
 both; that difference was not traced.
 
-Not run
--------
+Later stages
+------------
 
-The detailed route stage was started on this database, with its trunk
-pass first, and was stopped before its end. The detailed route, the ECO stage, the final stage, the
-hand-off views and the whole sign-off run have not run at this flow, so
-``make signoff`` is not yet seen to reach a verdict.
+This database was then routed in detail and taken into the ECO stage
+(``runs/open_3_detailed_route.rst``): the detailed route ended without
+markers, and the ECO stage's stepped route failed, so ``make signoff``
+stops there.

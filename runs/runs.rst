@@ -875,8 +875,8 @@ reached.
        setup passes, 3,202 hold buffers, all on global-route parasitics
        with the changed nets estimated from placement; last route 2 cells
        over capacity at the notch's inner corner, within the limit of 50;
-       the detailed route stage started on it and was stopped in its trunk
-       pass (``runs/first_route_overflow.rst``)
+       routed in detail later (``runs/first_route_overflow.rst``,
+       ``runs/open_3_detailed_route.rst``)
      - -0.164
      - -33.5
      - +0.003
@@ -896,6 +896,36 @@ reached.
      - \-
      - \-
      - \-
+   * - open-3, detailed route
+     - a271ae7, open-3's global route database, the route stage of
+       e2256fe (``make detail-route`` at 4f68a9c), 8 threads
+     - trunk pass in 33 min (0 markers on the trunk, 16 against its own
+       blockages); detailed route in 2 h 23 min, eight of 64 iterations,
+       no marker and no antenna break left; the trunk report fails on 27
+       shapes off the outlines (``runs/open_3_detailed_route.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - 203,402
+     - 29,263
+   * - open-3, ECO stage
+     - a271ae7, open-3's detailed route database, the ECO stage of
+       e2256fe (``make signoff`` at 4f68a9c), 8 threads
+     - extracted routed block -182.0 ps (TNS -45.1 ns), hold +2.8 ps; no
+       hold buffer needed, setup repair by sizing to -158.7 ps (TNS
+       -40.7 ns); the stepped route assigned tracks to every net, ended its
+       first step with 7,929,169 markers and broke 24,199 nets, and
+       OpenROAD ended with a segmentation fault, so ``make signoff`` stops
+       here
+     - -0.182
+     - -45.1
+     - +0.003
+     - \-
+     - \-
+     - 203,402
+     - 29,263
 
 Records
 -------
@@ -943,3 +973,4 @@ Records
    open_1_route_iterations
    trunk_route
    first_route_overflow
+   open_3_detailed_route

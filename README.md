@@ -44,8 +44,15 @@ net's global-route parasitics and estimate the nets they change from
 placement. Open-3's stage then ended in 1 h 3 min with two cells over
 capacity at the same corner, setup -164.2 ps (TNS -33.5 ns) and hold
 +3.4 ps on global-route parasitics (`runs/first_route_overflow.rst`).
-Its detailed route, the ECO and final stages and the whole sign-off run
-have not run, so `make signoff` is not yet seen to reach a verdict. Line rate under backlogged loads is
+Its route stage at 4f68a9c routed the trunk first and then every other net
+in eight router iterations (2 h 23 min) with no marker and no antenna break
+left; the trunk report fails on 27 trunk shapes off the pin outlines. On
+the extracted routed block setup is -182.0 ps (TNS -45.1 ns) and hold
++2.8 ps. The ECO stage's repairs took setup to -158.7 ps, and its stepped
+route then assigned tracks to every net, broke 24,199 nets and ended in a
+segmentation fault (`runs/open_3_detailed_route.rst`), so `make signoff`
+stops in the ECO stage and the final stage and the whole sign-off run have
+not run on this layout. Line rate under backlogged loads is
 short of its target, and two bench figures miss their goals. Every miss
 stands in `signoff/pending` with its figure.
 
@@ -66,8 +73,8 @@ database, not from one whole run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS with aging | routed block at sign-off -145.6 ps, TNS -17.9 ns on 619 endpoints, from the non-posted summaries through the ordering compare to `grant_passed` (open-1); after global route and its repairs -112.4 ps, TNS -13.1 ns, on the summaries' clock gate enables and the credit loop (open-1), and -164.2 ps, TNS -33.5 ns with the changed nets estimated from placement (open-3, flow of e2256fe); after the clock tree -136.4 ps, TNS -5.66 ns; after placement -76.2 ps, TNS -0.64 ns on 21 endpoints of the credit loop (open-1); with the slice regions +0.7 ps (mend-1), which do not route; after the clock tree -72.6 ps on the queue summaries' clock gate enables (vt5, RTL 6d61726); routed block at sign-off -278.9 ps (route-7, RTL 3e43612) | sign-off slack on open-1, **open** |
-| Hold | no violation at any corner | routed block at sign-off without the ECO stage: -11.3 ps at FF (19 endpoints), -9.8 ps at SS (5), removal -34.6 ps in shift from `rst_n` (open-1); -15.4 ps at FF after global route and its 3,186 hold buffers (open-1, global-route parasitics); +3.4 ps after open-3's global route and its 3,202 hold buffers; +7.3 ps after the clock tree with its hold repair (placement parasitics); routed block of route-7 at sign-off: -31.5 ps at FF, without the global route's repairs and the ECO stage | sign-off slack on open-1, **open** |
+| Core clock | 900 MHz (1.111 ns) at SS with aging | routed block at sign-off -145.6 ps, TNS -17.9 ns on 619 endpoints, from the non-posted summaries through the ordering compare to `grant_passed` (open-1); after global route and its repairs -112.4 ps, TNS -13.1 ns, on the summaries' clock gate enables and the credit loop (open-1), and -164.2 ps, TNS -33.5 ns with the changed nets estimated from placement (open-3, flow of e2256fe); after the clock tree -136.4 ps, TNS -5.66 ns; after placement -76.2 ps, TNS -0.64 ns on 21 endpoints of the credit loop (open-1); with the slice regions +0.7 ps (mend-1), which do not route; after the clock tree -72.6 ps on the queue summaries' clock gate enables (vt5, RTL 6d61726); routed block at sign-off -278.9 ps (route-7, RTL 3e43612); open-3's extracted routed block -182.0 ps, TNS -45.1 ns, from `match.grant_relative[1][0]` to the posted summaries' clock gate enables, and -158.7 ps after the ECO stage's setup repair (flow's own timing) | sign-off slack on open-1, **open** |
+| Hold | no violation at any corner | routed block at sign-off without the ECO stage: -11.3 ps at FF (19 endpoints), -9.8 ps at SS (5), removal -34.6 ps in shift from `rst_n` (open-1); -15.4 ps at FF after global route and its 3,186 hold buffers (open-1, global-route parasitics); +3.4 ps after open-3's global route and its 3,202 hold buffers, +2.8 ps on its extracted routed block (flow's own timing); +7.3 ps after the clock tree with its hold repair (placement parasitics); routed block of route-7 at sign-off: -31.5 ps at FF, without the global route's repairs and the ECO stage | sign-off slack on open-1, **open** |
 | Egress line rate, 128-byte TLPs | at least 100% | 50.6%, the lowest over draws of three loads. Permutations: 109.8% (12 phases, 100 TLPs per ingress). Ingress 0 at weight 16 to every egress, weight 1 elsewhere: 53.6% with every ingress keeping its twelve posted queues backlogged with TLPs addressed to the egresses in turn, the link layer offering the oldest TLP whose queue has a free slot, read-out 4 cycles and UpdateFC of the same credits 10 cycles after each grant, over 2,500 matches; 50.6% to 57.9% over 30 draws with every ingress keeping all 24 queues full, each TLP offered to a queue drawn among those with a free slot, credits that never run out and read-out one cycle after each grant, over 5,000 cycles. Uniform: 360 posted TLPs per ingress, each to an egress drawn at random, the link layer offering the oldest TLP whose queue has a free slot, read-out and UpdateFC as in the first hot load, over 500 cycles: 72.1% to 97.1% over 40 draws (72.9% in the test command's draw) | bench `test=workload`; draws in `runs/line_rate_draws.rst`, **open** |
 | Grant latency at an empty queue | at most 10 cycles | 7 cycles | bench `test=latency` |
 | Weighted shares | exact long-run, every pair | every pair within 3 grants of the model; shares at egresses 0, 1 and 4 within 0.0034 of the weights, against bounds of 0.013 to 0.094 derived from the tag unit; three flows over 600 matches: 76%, 77% and 98% of the max-min share against the goal of 80% | bench `test=fairness`, **open** |
@@ -82,9 +89,9 @@ database, not from one whole run.
 | Utilization at start | 46% | 45.87% of the L's core | floorplan of open-1 (mend-1's) |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 27.6% on the routed block | run open-1 |
-| Routing layers | signals M1 to M7, power M8 and M9 | open-3: global route with repairs leaves two routing cells at the notch's inner corner over capacity (limit 50); open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations, and on it DRC 18 rule items on the same windows and LVS 493 shorts and no open | sign-off drc, lvs and routing on open-1, **open** |
+| Routing layers | signals M1 to M7, power M8 and M9 | open-3: global route with repairs leaves two routing cells at the notch's inner corner over capacity (limit 50), and the detailed route ends with no router marker; sign-off's DRC and LVS have not run on it; open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations, and on it DRC 18 rule items on the same windows and LVS 493 shorts and no open | sign-off drc, lvs and routing on open-1, **open** |
 | Static IR drop | 2% per rail, each SRAM at 1.5 mW | 1.65% on VDD and 1.62% on VSS at sign-off on open-1's routed block, with each SRAM at the limits' 6.48 mW (estimate: abstract SRAM model) | sign-off ir on open-1 |
-| Clock trunks | M6 and M7 only | the trunk report fails on open-1's detailed route: 8,611 um on M6 and 8,571 um on M7, and 7,225 wires of 1,123 um on M2 to M5 (the longest 2.8 um) with their vias, where the router jogs into the leaf and tap buffers' pins; after two router iterations 8,460 such wires, the longest 2.6 um (`runs/open_1_route_iterations.rst`). The trunk routed first and alone on open-1's placement, as the route stage now does: 25 shapes off the outlines, against 15,539 with the global route's guides (`runs/trunk_route.rst`); no full route has run with it | `make trunk-report`, **open** |
+| Clock trunks | M6 and M7 only | the trunk report fails on open-1's detailed route: 8,611 um on M6 and 8,571 um on M7, and 7,225 wires of 1,123 um on M2 to M5 (the longest 2.8 um) with their vias, where the router jogs into the leaf and tap buffers' pins; after two router iterations 8,460 such wires, the longest 2.6 um (`runs/open_1_route_iterations.rst`). The trunk routed first and alone on open-1's placement, as the route stage now does: 25 shapes off the outlines, against 15,539 with the global route's guides (`runs/trunk_route.rst`); on open-3's full route with that pass, 27 shapes off the outlines on 13 nets (`runs/open_3_detailed_route.rst`) | `make trunk-report`, **open** |
 | Clock transition | at most 60 ps | 56.8 ps after the clock tree (open-1) | run open-1 |
 | Clock arrival at port registers | within 5% of the period (55.6 ps) of the mean | 86.7 ps at SS on route-7; the tree has changed since | sign-off clocks on route-7, **open** |
 | Clock domain crossings | every crossing has a listed scheme | 11 of 11 on open-1's routed block | sign-off crossings |
@@ -113,8 +120,9 @@ Closed:
   early sign-off run and the floorplan check
 - a route stage that routes the clock trunk first, alone, with every place
   below M6 blocked but its cells, and holds it fixed while the other nets
-  are routed, with the clock pins on M7 (`runs/trunk_route.rst`), tried on
-  open-1's placement with the trunk alone
+  are routed, with the clock pins on M7 (`runs/trunk_route.rst`); on
+  open-3 the trunk pass left no marker but 16 against its own blockages,
+  and the whole detailed route no marker at all
 - placement without the slice regions, whose global route does not crowd
   the notch's corner (open-1)
 - a bump map and feed points that bring the drop estimate at the
@@ -124,6 +132,12 @@ Closed:
   counts as broken by stock blocks too, and does not judge
 
 Open, each in `signoff/pending` where sign-off judges it:
+- the ECO stage: on open-3's routed block its stepped route assigned
+  tracks to every net although all but 6,905 kept their wires, ended its
+  first step with 7,929,169 markers, broke 24,199 nets and ended in a
+  segmentation fault, so `make signoff` stops there; the cause in the
+  router was not traced, and the final stage, the hand-off views and the
+  whole sign-off run in both modes have not run on open-3
 - open-1's routed block: one detailed router iteration left 69,039
   violations, so DRC (21 rule items) and LVS (3,366 shorts) fail. A route
   kept by iteration reached 14,555 violations, 18 DRC rule items and 493
@@ -139,13 +153,11 @@ Open, each in `signoff/pending` where sign-off judges it:
   `grant_passed`, and the credit loop, with the SLVT share used up; hold
   -11.3 ps at FF and removal -34.6 ps in shift without the ECO stage; 3,056
   pins over the slew limit
-- the trunk report, which fails on the router's jogs on M2 to M5 into the
-  leaf and tap buffers' pins (8,460 after two router iterations against
-  7,225 after one, so the route keeps them). The route stage now routes
-  the trunk first, alone, and holds it fixed for every other net; routed
-  so on open-1's placement the trunk left 25 shapes off the outlines, and
-  the stage has not yet run through a full route. Port register skew is
-  not yet judged on open-1
+- the trunk report, which fails on 27 trunk shapes off the pin outlines on
+  open-3's full route with the trunk pass (M2 to M4 runs up to 0.79 um and
+  M4 to M6 vias beside the cells, on 13 nets), against 8,460 wires on
+  open-1's route without the pass. Port register skew is not yet judged on
+  open-1 or open-3
 - line rate with every pair backlogged (50.6% at the lowest over draws with
   one hot ingress, 72.1% uniform): one grant-accept round per match is not enough. A second round
   overlapped with the next match was tried on a branch and not merged
@@ -168,7 +180,8 @@ Open, each in `signoff/pending` where sign-off judges it:
   (`ufc_data[82]`, `[87]` and `[91]`) cut the corner through the blocked
   notch between their pins on the vertical notch edge and their hold
   buffers below the corner. The stage passes within its limit of 50 cells,
-  and the detailed router must take those nets round the corner
+  and open-3's detailed route left no marker there; sign-off's DRC has not
+  run on that route
 - the global route stage's repairs estimate the nets they change from
   placement, and on open-3 they leave setup at -164.2 ps after the stage
   against open-1's -112.4 ps, whose repairs routed every change; the
@@ -178,7 +191,8 @@ Open, each in `signoff/pending` where sign-off judges it:
   min of electrical repair and 3 h 30 min of detailed placement; one router
   iteration with pin access took 1 h 54 min at 14 threads on open-1; open-3
   at 8 threads took 2 h 16 min of detailed placement, 1 h 42 min of clock
-  tree and 1 h 3 min of global route with its repairs
+  tree, 1 h 3 min of global route with its repairs, 33 min of trunk route
+  and 2 h 23 min of detailed route
 
 ## Use
 
