@@ -134,3 +134,16 @@ So ``make signoff`` of 4f68a9c stops in the ECO stage. The steps had been
 tried only on the platform's gcd example, where they ended without markers.
 Why the stepped route assigns tracks to nets that keep their wires here was
 not traced. The stage took 57 min to the fault.
+
+Final database without the ECO stage
+------------------------------------
+
+``make final ECO_STAGE=0`` finished the detailed route database as it
+stands in about 7 min: 749,074 fillers, both supply nets connected, and
+the same slack as the ECO stage read on the extracted block::
+
+   slow setup wns -182.0 ps tns -45053.5 ps
+   fast hold wns 2.8 ps tns 0.0 ps
+   standard cells 203402, area 29263.0 um2, SLVT 27.7%
+
+``make layout-image ECO_STAGE=0`` drew ``runs/layout.png`` from it.

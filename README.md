@@ -8,11 +8,11 @@ one-cycle credit loop. Its sign-off corner is SS, 0.63 V, 100 C, with a 4%
 aging derate on top of 5% OCV. The specification is `doc/specification.rst`
 and the port and register behaviour `doc/interface.rst`.
 
-![Run open-1, the routed block: the L outline with the crossbar notch at the northeast, the twelve SRAMs in the west, ingress pins on the west edge, egress pins on the notch edges, register and scan pins on the south edge](runs/layout.png)
+![Run open-3, the routed block: the L outline with the crossbar notch at the northeast, the twelve SRAMs in the west, ingress pins on the west edge, egress pins on the notch edges, register and scan pins on the south edge](runs/layout.png)
 
-The picture shows run open-1's final database after one detailed router
-iteration (the logic of a271ae7), made with `make layout-image ECO_STAGE=0`
-and scaled down.
+The picture shows run open-3's final database, finished from its detailed
+route without the ECO stage (the logic of a271ae7, flow of e2256fe), made
+with `make layout-image ECO_STAGE=0` and scaled down.
 
 The design is **not signed off**. Run open-1 took the current RTL (a271ae7)
 through the flow up to 020e31f (`runs/runs.rst`). Placed without the slice
@@ -51,8 +51,9 @@ the extracted routed block setup is -182.0 ps (TNS -45.1 ns) and hold
 +2.8 ps. The ECO stage's repairs took setup to -158.7 ps, and its stepped
 route then assigned tracks to every net, broke 24,199 nets and ended in a
 segmentation fault (`runs/open_3_detailed_route.rst`), so `make signoff`
-stops in the ECO stage and the final stage and the whole sign-off run have
-not run on this layout. Line rate under backlogged loads is
+stops in the ECO stage. Finished without it (`make final ECO_STAGE=0`), the
+routed block gives the same slack in the final stage; the whole sign-off
+run has not run on this layout. Line rate under backlogged loads is
 short of its target, and two bench figures miss their goals. Every miss
 stands in `signoff/pending` with its figure.
 
@@ -136,8 +137,8 @@ Open, each in `signoff/pending` where sign-off judges it:
   tracks to every net although all but 6,905 kept their wires, ended its
   first step with 7,929,169 markers, broke 24,199 nets and ended in a
   segmentation fault, so `make signoff` stops there; the cause in the
-  router was not traced, and the final stage, the hand-off views and the
-  whole sign-off run in both modes have not run on open-3
+  router was not traced. Open-3's final database was made without the
+  ECO stage, and the whole sign-off run in both modes has not run on it
 - open-1's routed block: one detailed router iteration left 69,039
   violations, so DRC (21 rule items) and LVS (3,366 shorts) fail. A route
   kept by iteration reached 14,555 violations, 18 DRC rule items and 493
