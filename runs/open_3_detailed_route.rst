@@ -130,10 +130,18 @@ ended with a segmentation fault::
    /bin/bash: line 1: 29382 Segmentation fault      openroad -no_init -threads 8 -exit flow/eco.tcl > build/flow/reports/5_4_eco.log
    make: *** [flow/route.mk:78: build/flow/5_4_eco.odb] Error 1
 
-So ``make signoff`` of 4f68a9c stops in the ECO stage. The steps had been
-tried only on the platform's gcd example, where they ended without markers.
-Why the stepped route assigns tracks to nets that keep their wires here was
-not traced. The stage took 57 min to the fault.
+So ``make signoff`` of 4f68a9c stops in the ECO stage, 57 min after it
+started. The steps had been tried only on the platform's gcd example, where
+they ended without markers.
+
+A probe repeated the stage up to its route at 4 threads and saved that
+database (the same 6,905 nets routed again), and routed it once with the
+router's own loop (``detailed_route -droute_end_iter 0``) and once with the
+stage's first step. Both assigned tracks over the same 2,235,620 guides and
+both counted 3,165,887 markers at 30% of their first pass, as the stage had.
+The fault is therefore not the stepping: the router's first pass over this
+database, whichever way it is called, conflicts with the wires that the
+unchanged nets keep. Its cause in the router was not traced.
 
 Final database without the ECO stage
 ------------------------------------
@@ -146,4 +154,27 @@ the same slack as the ECO stage read on the extracted block::
    fast hold wns 2.8 ps tns 0.0 ps
    standard cells 203402, area 29263.0 um2, SLVT 27.7%
 
-``make layout-image ECO_STAGE=0`` drew ``runs/layout.png`` from it.
+``make layout-image ECO_STAGE=0`` drew ``runs/layout.png`` from it, and
+``make hand-off ECO_STAGE=0`` wrote its GDS (the SRAM an empty cell under
+its abstract, no orphan cell) and the timing views and constraints of
+both modes at both corners, each in a session of its own, in 9 min.
+
+Sign-off's LVS check on that GDS (``signoff run --only lvs,routing,drc``
+into a folder of its own) passed every LVS item, 7 of 8, in 538 s, with no
+short and no open; the eighth item failed only because the pending row for
+LVS, written for open-1's shorts, now covers nothing, so the row is gone::
+
+   FAIL  lvs          7 of 8 items passed, 538 s
+           fail pending/*: nothing fails under the pending row egress_scheduler:lvs: remove the row
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+The DRC and routing checks of the same run had not ended when this record
+was written.
+
+Not run
+-------
+
+The ECO stage has not completed on this layout, and the whole sign-off run
+in both modes and the own checks other than the trunk report have not run
+on it. The probe's two routes were stopped at 30% of their first pass.

@@ -52,8 +52,9 @@ the extracted routed block setup is -182.0 ps (TNS -45.1 ns) and hold
 route then assigned tracks to every net, broke 24,199 nets and ended in a
 segmentation fault (`runs/open_3_detailed_route.rst`), so `make signoff`
 stops in the ECO stage. Finished without it (`make final ECO_STAGE=0`), the
-routed block gives the same slack in the final stage; the whole sign-off
-run has not run on this layout. Line rate under backlogged loads is
+routed block gives the same slack in the final stage, and sign-off's LVS
+check on its GDS finds no short and no open; the whole sign-off run has not
+run on this layout. Line rate under backlogged loads is
 short of its target, and two bench figures miss their goals. Every miss
 stands in `signoff/pending` with its figure.
 
@@ -90,7 +91,7 @@ database, not from one whole run.
 | Utilization at start | 46% | 45.87% of the L's core | floorplan of open-1 (mend-1's) |
 | Pins | ingress west in port order, egress on the notch edges, register and scan south | as specified | `check_floorplan.py`, CI |
 | SLVT share | at most 32% | 27.6% on the routed block | run open-1 |
-| Routing layers | signals M1 to M7, power M8 and M9 | open-3: global route with repairs leaves two routing cells at the notch's inner corner over capacity (limit 50), and the detailed route ends with no router marker; sign-off's DRC and LVS have not run on it; open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations, and on it DRC 18 rule items on the same windows and LVS 493 shorts and no open | sign-off drc, lvs and routing on open-1, **open** |
+| Routing layers | signals M1 to M7, power M8 and M9 | open-3: global route with repairs leaves two routing cells at the notch's inner corner over capacity (limit 50), and the detailed route ends with no router marker; sign-off's LVS on it, finished without the ECO stage, finds no short and no open (`runs/open_3_detailed_route.rst`), and its DRC has not ended; open-1: global route without overflow (one routing cell on M2 one track over); one detailed router iteration left 69,039 violations, and sign-off finds 21 DRC rule items broken on 136 of 676 windows, 3,366 shorts in LVS and 40 of 43 routing rule items broken (7,210 shorts); a route kept by iteration had 14,555 router violations after two iterations, and on it DRC 18 rule items on the same windows and LVS 493 shorts and no open | sign-off drc, lvs and routing on open-1, lvs on open-3, **open** |
 | Static IR drop | 2% per rail, each SRAM at 1.5 mW | 1.65% on VDD and 1.62% on VSS at sign-off on open-1's routed block, with each SRAM at the limits' 6.48 mW (estimate: abstract SRAM model) | sign-off ir on open-1 |
 | Clock trunks | M6 and M7 only | the trunk report fails on open-1's detailed route: 8,611 um on M6 and 8,571 um on M7, and 7,225 wires of 1,123 um on M2 to M5 (the longest 2.8 um) with their vias, where the router jogs into the leaf and tap buffers' pins; after two router iterations 8,460 such wires, the longest 2.6 um (`runs/open_1_route_iterations.rst`). The trunk routed first and alone on open-1's placement, as the route stage now does: 25 shapes off the outlines, against 15,539 with the global route's guides (`runs/trunk_route.rst`); on open-3's full route with that pass, 27 shapes off the outlines on 13 nets (`runs/open_3_detailed_route.rst`) | `make trunk-report`, **open** |
 | Clock transition | at most 60 ps | 56.8 ps after the clock tree (open-1) | run open-1 |
@@ -136,11 +137,13 @@ Open, each in `signoff/pending` where sign-off judges it:
 - the ECO stage: on open-3's routed block its stepped route assigned
   tracks to every net although all but 6,905 kept their wires, ended its
   first step with 7,929,169 markers, broke 24,199 nets and ended in a
-  segmentation fault, so `make signoff` stops there; the cause in the
-  router was not traced. Open-3's final database was made without the
+  segmentation fault, so `make signoff` stops there; the router's own loop
+  on the same database counts the same markers, so the fault is not the
+  stepping, and its cause in the router was not traced. Open-3's final database was made without the
   ECO stage, and the whole sign-off run in both modes has not run on it
 - open-1's routed block: one detailed router iteration left 69,039
-  violations, so DRC (21 rule items) and LVS (3,366 shorts) fail. A route
+  violations, so DRC (21 rule items) and LVS (3,366 shorts) fail; LVS
+  passes on open-3's route, whose DRC and routing checks have not ended. A route
   kept by iteration reached 14,555 violations, 18 DRC rule items and 493
   LVS shorts after two iterations, and the ECO stage, which now steps the
   router on from a kept iteration, and the whole sign-off run in both
