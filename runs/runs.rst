@@ -928,7 +928,7 @@ reached.
      - 29,263
    * - open-3, final without the ECO stage
      - a271ae7, open-3's detailed route database, ``make final hand-off
-       layout-image ECO_STAGE=0`` at 6f41302 (flow of e2256fe), 8 threads
+       layout-image ECO_STAGE=0`` at 4f68a9c (flow of e2256fe), 8 threads
      - final database in 7 min, GDS, views of both modes at both corners,
        layout picture; sign-off's LVS check alone passes every LVS item (no
        short, no open); its DRC and routing checks had not ended
